@@ -71,16 +71,18 @@ $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb $(STAMPS)/place.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/5_place.log flow/place.tcl
 
 # Scan stitch, clock tree, routing and views, each reading the previous database
-.PHONY: stitch cts grt route final gds
+.PHONY: stitch cts shift_hold grt route final gds
 
 INPUTS_stitch = flow/scan_stitch.tcl flow/settings.tcl
 INPUTS_cts = flow/cts.tcl flow/settings.tcl flow/stage_report.tcl flow/skew_schedule constraints/func.sdc
+INPUTS_shift_hold = flow/shift_hold.tcl flow/settings.tcl flow/stage_report.tcl constraints/shift.sdc
 INPUTS_grt = flow/global_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 INPUTS_route = flow/detail_route.tcl flow/settings.tcl
 INPUTS_final = flow/final.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 
 stitch: $(BUILD)/6_stitch.odb
 cts: $(BUILD)/7_cts.odb
+shift_hold: $(BUILD)/7_shift.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
 final: $(BUILD)/10_final.odb
@@ -92,7 +94,10 @@ $(BUILD)/6_stitch.odb: $(BUILD)/5_place.odb $(STAMPS)/stitch.sha
 $(BUILD)/7_cts.odb: $(BUILD)/6_stitch.odb $(STAMPS)/cts.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/7_cts.log flow/cts.tcl
 
-$(BUILD)/8_grt.odb: $(BUILD)/7_cts.odb $(STAMPS)/grt.sha
+$(BUILD)/7_shift.odb: $(BUILD)/7_cts.odb $(STAMPS)/shift_hold.sha
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/7_shift.log flow/shift_hold.tcl
+
+$(BUILD)/8_grt.odb: $(BUILD)/7_shift.odb $(STAMPS)/grt.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/8_grt.log flow/global_route.tcl
 	grep -A 16 'Final congestion report' $(BUILD)/8_grt.log > $(BUILD)/reports/8_grt_overflow.rpt
 
@@ -235,7 +240,8 @@ views: $(BUILD)/results/final.gds
 	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/results/
 
 # Full sign-off: every stage to GDS, the sign-off command, and the own checks
+# RECORD=1 renews runs/signoff.csv from this run's figures.
 signoff: views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs
 	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift check_own_bad_inputs

@@ -98,6 +98,33 @@ foreach channel {0 1} {
     }
 }
 
+# Macros on the M4 tracks
+# The rows leave every macro pin between two M4 tracks, where the router finds
+# no access (DRT-0255). Each macro moves outward by less than one track pitch,
+# so that its pin centres sit on tracks.
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
+set core_middle [expr {($core_bottom + $core_top) / 2}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set offsets {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        dict set offsets [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_origin) % $track_pitch}] 1
+    }
+    if {[dict size $offsets] != 1} {
+        error "floorplan: [$inst getName] has pins at [dict size $offsets] track offsets"
+    }
+    set below [lindex [dict keys $offsets] 0]
+    if {$below == 0} continue
+    set shift [expr {[[$inst getBBox] yMin] < $core_middle ? -$below : $track_pitch - $below}]
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $shift}]
+    puts "floorplan: [$inst getName] moved [expr {$shift / double($dbu)}] um onto the M4 tracks"
+}
+
 # Keep-outs
 # Rows stop a halo short of every macro in y and the widest pin channel in x,
 # so no row is left in a channel. A row under a channel's blockage gets

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
 
-read_db $build/7_cts.odb
+read_db $build/7_shift.odb
 read_corners
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
@@ -23,7 +23,10 @@ estimate_parasitics -global_routing
 report_stage 8_grt_before_repair {slow fast}
 
 # Repair on global-route parasitics
+# scan_mode is lifted for the repair, as in placement.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement -max_displacement {60 60}
 global_route -end_incremental -congestion_report_file $build/reports/8_congestion_design.rpt

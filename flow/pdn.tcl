@@ -17,8 +17,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_core -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_core -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $upper_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch [expr {2 * $upper_strap_pitch}] -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch [expr {2 * $upper_strap_pitch}] -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $upper_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $upper_strap_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,12 +29,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
-# The straps over the macros are half as dense as over the rows, so the pin
-# wires can leave the macros on M5 and M7.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_macro -offset 1.0
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_macro -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_macro_m5 -offset 1.0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_macro_m6 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}

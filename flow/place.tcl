@@ -19,13 +19,23 @@ set_wire_rc -clock -layer M5
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Tie cells
+# Synthesis leaves one tie cell of each kind for the whole design, whose
+# nets then cross the die to hundreds of pins, so each load gets its own.
+repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
+
 # Port buffers and electrical repair
 # buffer_ports skips inputs under case analysis, so scan_mode gets its own.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets scan_mode] \
     -buffer_name scan_mode_port_buffer
 estimate_parasitics -placement
+# Nets that scan_mode holds constant go untimed under case analysis, and the
+# repair passes over them, so it is lifted for the repair.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 # Detailed placement
 # The placer pulls the macros' read logic into the pin channels, and the

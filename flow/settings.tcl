@@ -61,7 +61,10 @@ set tap_master TAPCELL_ASAP7_75t_L
 
 # Power grid
 set strap_pitch_core 5.4
-set strap_pitch_macro 10.8
+# The macros draw their current through M4 straps 96 nm wide, so the M5 straps
+# over them stand close, so that each one gets a via every 2.16 um.
+set strap_pitch_macro_m5 2.16
+set strap_pitch_macro_m6 5.4
 set upper_strap_pitch 10.8
 set supply_pin_layer M9
 
@@ -82,6 +85,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set setup_margin 10
 set hold_margin 10
+# Shift mode has more skew between the trees than its hold repair sees before routing.
+set shift_hold_margin 20
 
 # Routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}

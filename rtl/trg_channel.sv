@@ -161,7 +161,9 @@ module trg_channel #(
     .clk_front            (clk_front),
     .clk_match            (clk_match),
     .reset                (reset_smp),
-    .clear_request        (clear_request),
+    // Held off in test mode, so that the hclk clear flop shifting through its
+    // chain never toggles the clear synchronizer's asynchronous set.
+    .clear_request        (clear_request & ~scan_mode),
     .req_toggle           (req_toggle),
     .req_address          (req_address),
     .req_write            (req_write),
