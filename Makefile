@@ -28,7 +28,7 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-INPUTS_synth = $(RTL) flow/config.mk flow/dont_use.mk constraints/func.sdc
+INPUTS_synth = $(RTL) flow/config.mk flow/dont_use.mk flow/synth_canonicalize.tcl constraints/func.sdc
 INPUTS_scan = flow/scan_replace.tcl flow/settings.tcl
 INPUTS_floorplan = flow/floorplan.tcl flow/settings.tcl
 INPUTS_pdn = flow/pdn.tcl flow/settings.tcl

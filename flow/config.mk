@@ -28,3 +28,4 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
