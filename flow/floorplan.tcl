@@ -121,7 +121,9 @@ foreach inst [$block getInsts] {
     if {$below == 0} continue
     set shift [expr {[[$inst getBBox] yMin] < $core_middle ? -$below : $track_pitch - $below}]
     lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
     $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
     puts "floorplan: [$inst getName] moved [expr {$shift / double($dbu)}] um onto the M4 tracks"
 }
 

@@ -175,7 +175,7 @@ foreach vt {R L SL} {
 }
 close $handle
 
-# NCO position access
+# NCO position and coefficient table access
 # RTL keeps the register as one variable, which the bench writes directly. A
 # flat netlist keeps one flop per bit, named after the register, so the bench
 # forces their outputs for one cycle instead.
@@ -193,6 +193,7 @@ if {[regexp {\mmodule\s+trg_nco\M} $design_text]} {
     puts $handle "`define NCO_POSITION_$channel dut.u_ch$channel.u_nco.position"
     puts $handle "`define STEP_POSITION_$channel\(scope, value\) scope.dut.u_ch$channel.u_nco.position = value;"
     puts $handle "`define RELEASE_POSITION_$channel\(scope\)"
+    puts $handle "`define COEFFICIENT_TABLE_$channel dut.u_ch$channel.u_coef_table.u_macro.memory"
   }
 } else {
   set flops [regexp -all -inline -lineanchor {^\s*(\S+)\s+\\(u_ch([01])\.u_nco\.position\[([0-9]+)\]\S*)\s*\(([^;]*)\);} $design_text]
@@ -221,6 +222,10 @@ if {[regexp {\mmodule\s+trg_nco\M} $design_text]} {
     puts $handle "`define NCO_POSITION_$channel \{[join $reads {, }]\}"
     puts $handle "`define STEP_POSITION_$channel\(scope, value\) [join $forces { }]"
     puts $handle "`define RELEASE_POSITION_$channel\(scope\) [join $releases { }]"
+    if {![regexp -line "^\\s*fakeram_256x64\\s+\\\\(u_ch$channel\\.u_coef_table\\S*)\\s" $design_text -> table]} {
+      finish FAIL "no coefficient table macro for u_ch$channel in the netlist"
+    }
+    puts $handle "`define COEFFICIENT_TABLE_$channel dut.\\$table .memory"
   }
 }
 close $handle

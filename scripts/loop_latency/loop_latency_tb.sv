@@ -20,6 +20,7 @@ module loop_latency_tb #(
   localparam logic [13:0] STATUS = 14'h0004;
   localparam logic [13:0] NCO_STEP = 14'h0008;
   localparam logic [13:0] TAP_PRECURSOR = 14'h0040;
+  localparam logic [13:0] COEFFICIENT_TABLE = 14'h1000;
   localparam logic [13:0] PATTERN_TABLE = 14'h2000;
 
   // Clocks
@@ -71,6 +72,12 @@ module loop_latency_tb #(
 `include "nco_position.svh"
 
   logic [24:0] forced_position [COPIES][CHANNELS];
+
+  // Coefficient tables, written straight into every copy's macro model
+  // The 512 AHB writes a channel would take 40,000 cycles, which on a
+  // netlist cost more than the rest of the run.
+  logic [63:0] coefficients [CHANNELS][256];
+  bit          tables_loaded = 1'b0;
 
   // Copy 0 is the reference and answers the bus for all of them.
   logic hready;
@@ -129,6 +136,15 @@ module loop_latency_tb #(
     // NCO position registers
     assign position[k][0] = `NCO_POSITION_0;
     assign position[k][1] = `NCO_POSITION_1;
+
+    // Coefficient tables
+    initial begin
+      wait (tables_loaded);
+      for (int phase = 0; phase < 256; phase++) begin
+        `COEFFICIENT_TABLE_0[phase] = coefficients[0][phase];
+        `COEFFICIENT_TABLE_1[phase] = coefficients[1][phase];
+      end
+    end
   end
 
   // Failure
@@ -188,7 +204,8 @@ module loop_latency_tb #(
   // Cases
   // Each channel plays its case's ADC words from the cycle in which RUN is
   // written. The setup list is applied without the pattern table, since the
-  // channels are never armed here.
+  // channels are never armed here, and the coefficient table goes straight
+  // into the macro model.
   logic [63:0] adc0_words [ADC_WORDS];
   logic [63:0] adc1_words [ADC_WORDS];
   logic [47:0] setup0_words [SETUP_WORDS];
@@ -377,11 +394,20 @@ module loop_latency_tb #(
 
     // Setup
     for (int c = 0; c < CHANNELS; c++) begin
+      logic [31:0] staged;
       ctrl[c] = 32'h0;
       for (int i = 0; i < setup_count[c]; i++) begin
         logic [47:0] word;
         word = setup_word(c, i);
         if (word[45:32] >= PATTERN_TABLE) begin
+          continue;
+        end
+        if (word[45:32] >= COEFFICIENT_TABLE) begin
+          if (word[34]) begin
+            coefficients[c][word[42:35]] = {word[31:0], staged};
+          end else begin
+            staged = word[31:0];
+          end
           continue;
         end
         if (word[45:32] == CTRL) begin
@@ -399,6 +425,8 @@ module loop_latency_tb #(
         channel_write(c, TAP_PRECURSOR, 32'h0);
       end
     end
+    tables_loaded = 1'b1;
+    @(posedge clk_smp);
     $display("NOTE CTRL %h on channel 0, %h on channel 1, setup done in cycle %0d", ctrl[0], ctrl[1], cycle);
     if (ctrl[0][3] !== 1'b1 || ctrl[0][2] !== 1'b1 || ctrl[1][3] !== 1'b0 || ctrl[1][2] !== 1'b0) begin
       fail("case 0 must be 1000BASE-T1 with MAIN_TAP 1 and case 1 100BASE-T1 with MAIN_TAP 0");
