@@ -14,7 +14,7 @@ STAGE_ENV = BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDI
 .PHONY: flow synth scan floorplan pdn place check_floorplan FORCE
 .PHONY: ci ci-function ci-flow ci-scripts bench function early cases unit
 .PHONY: four_state_reset loop_latency check_bad_inputs check_floorplan_bad picture
-.PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views scan_shift
+.PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views scan_shift idle_power
 
 flow: place
 
@@ -221,6 +221,11 @@ SCAN_NETLIST ?= $(BUILD)/results/final.v
 scan_shift:
 	tclsh scripts/scan_shift/scan_shift.tcl $(SCAN_NETLIST)
 
+# Idle against full-load standard-cell power on the final layout, from a sign-off run of it
+IDLE_RUN ?= build/signoff/full
+idle_power:
+	tclsh scripts/idle_power/idle_power.tcl $(IDLE_RUN)
+
 # Each must fail on its bad input
 check_own_bad_inputs:
 	tclsh scripts/scan_shift/scan_shift.tcl -edit tests/cases/scan_shift_bad/swap_links.tcl $(SCAN_NETLIST) \
@@ -231,6 +236,8 @@ check_own_bad_inputs:
 	DATABASE=$(abspath build/checks)/hold_area_bad.odb $(HOLD_AREA) | tail -n 1 | grep -q '^FAIL hold_area: .*, 1[0-9]\.[0-9]*%$$'
 	$(STAGE_ENV) timeout 600 $(CHECK_OPENROAD) tests/cases/vt_mix_bad/slvt_swap.tcl
 	DATABASE=$(abspath build/checks)/vt_mix_bad.odb $(VT_MIX) | tail -n 1 | grep -q '^FAIL vt_mix: SLVT [0-9]* of [0-9]* cells, 3[3-9]\.'
+	tclsh scripts/idle_power/idle_power.tcl -edit tests/cases/idle_power_bad/open_root_gates.tcl $(IDLE_RUN) \
+	    | tail -n 1 | grep -q '^FAIL idle_power: idle [0-9.]* mW of full load [0-9.]* mW, [0-9.]*%, limit 15%$$'
 
 # Hand-off views beside the GDS, netlist and SPEF: abstract, a timing view
 # a corner, and the constraints of both modes
@@ -244,4 +251,4 @@ views: $(BUILD)/results/final.gds
 signoff: views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs
-	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift check_own_bad_inputs
+	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift idle_power check_own_bad_inputs

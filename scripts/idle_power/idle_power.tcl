@@ -28,7 +28,7 @@ set window_cycles 2000
 
 proc finish {status message} {
   global report
-  if {$report ne "" && [file isdirectory [file dirname $report]]} {
+  if {$report ne "" && [file exists $report]} {
     set handle [open $report a]
     puts $handle "$status idle_power: $message"
     close $handle
@@ -88,24 +88,12 @@ foreach tool {verilator openroad timeout sha256sum} {
 }
 package require json
 
-# Work folder
+# Layout
 foreach path [list $netlist $database] {
   if {![file exists $path]} {
     finish FAIL "$path not found"
   }
 }
-set work build/scripts/idle_power/[file rootname [file tail $netlist]]
-if {[llength $edits] > 0} {
-  append work _[file rootname [file tail [lindex $edits end]]]
-}
-file delete -force $work
-file mkdir $work
-if {$report eq ""} {
-  set report $work/idle_power.rpt
-}
-set handle [open $report w]
-puts $handle "idle_power: [file tail $netlist] and [file tail $database] against $run"
-close $handle
 
 # Full load
 # The sign-off run's power figures include the macros, which are taken out.
@@ -152,6 +140,20 @@ foreach clock {clk_smp clk_acq hclk} {
     finish FAIL "constraints/func.sdc has no integer period for $clock"
   }
 }
+
+# Work folder
+set work build/scripts/idle_power/[file rootname [file tail $netlist]]
+if {[llength $edits] > 0} {
+  append work _[file rootname [file tail [lindex $edits end]]]
+}
+file delete -force $work
+file mkdir $work
+if {$report eq ""} {
+  set report $work/idle_power.rpt
+}
+set handle [open $report w]
+puts $handle "idle_power: [file tail $netlist] and [file tail $database] against $run"
+close $handle
 
 # Netlist, and the edits of a bad case
 # An edit script changes the variable text; the edited copy goes under build/.
@@ -237,11 +239,22 @@ foreach vt {R L SL} {
 close $handle
 
 # Idle simulation
+# Only the netlist's own nets are traced. A trace of every cell model's ports
+# and insides took half again as long to build and three times as long to
+# run. Synthesis names most nets _N_, hence the underscore option.
+set config $work/trace.vlt
+set handle [open $config w]
+puts $handle "`verilator_config"
+foreach path [list $models {*}$macro_models] {
+  puts $handle "tracing_off -file \"$path\""
+}
+close $handle
+
 # The dump holds the window alone, so its activity is the idle activity.
 set started [clock seconds]
 set bench scripts/idle_power/idle_power_tb.sv
-run "verilator" $work/build.log timeout $seconds verilator --binary --timing --trace -j 4 --threads 1 \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module idle_power_tb \
+run "verilator" $work/build.log timeout $seconds verilator --binary --timing --trace --trace-underscore -j 4 --threads 1 \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module idle_power_tb $config \
   -GSMP_PERIOD_PS=$period(clk_smp) -GACQ_PERIOD_PS=$period(clk_acq) -GHCLK_PERIOD_PS=$period(hclk) \
   -GSETTLE=$settle_cycles -GWINDOW=$window_cycles \
   -Mdir $work/obj -o idle_power_tb -CFLAGS -O0 $bench $simulated $models {*}$macro_models

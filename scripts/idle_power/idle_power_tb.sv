@@ -55,9 +55,9 @@ module idle_power_tb #(
     .haddr       (16'h0000),
     .htrans      (2'b00),
     .hwrite      (1'b0),
-    .hsize       (3'b010),
+    .hsize       (3'b000),
     .hburst      (3'b000),
-    .hprot       (4'b0011),
+    .hprot       (4'b0000),
     .hmastlock   (1'b0),
     .hready      (1'b1),
     .hwdata      (32'h0000_0000),
@@ -94,6 +94,7 @@ module idle_power_tb #(
   end
 
   string dump_file;
+  realtime start;
 
   initial begin
     if (!$value$plusargs("dump=%s", dump_file)) begin
@@ -111,11 +112,14 @@ module idle_power_tb #(
     repeat (SETTLE) @(posedge clk_smp);
 
     // Window
+    start = $realtime;
     $dumpfile(dump_file);
     $dumpvars(0, dut);
     repeat (WINDOW) @(posedge clk_smp);
+    // One step more, so the dump records the last edge of the window
+    #0.001;
     $dumpflush;
-    $display("DONE %0d cycles dumped from %0t", WINDOW, $time);
+    $display("DONE %0d cycles dumped from %.3f ns", WINDOW, start);
     $finish;
   end
 
