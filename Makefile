@@ -248,7 +248,10 @@ views: $(BUILD)/results/final.gds
 
 # Full sign-off: every stage to GDS, the sign-off command, and the own checks
 # RECORD=1 renews runs/signoff.csv from this run's figures.
+# The own checks run whatever the verdict, which decides the target's status last.
 signoff: views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
+	    echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs
 	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift idle_power check_own_bad_inputs
+	test "$$(cat build/signoff/full.status)" = 0
