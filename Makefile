@@ -71,13 +71,14 @@ $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb $(STAMPS)/place.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/5_place.log flow/place.tcl
 
 # Scan stitch, clock tree, routing and views, each reading the previous database
-.PHONY: stitch cts shift_hold grt route final gds
+.PHONY: stitch cts shift_hold grt route eco final gds
 
 INPUTS_stitch = flow/scan_stitch.tcl flow/settings.tcl
 INPUTS_cts = flow/cts.tcl flow/settings.tcl flow/stage_report.tcl flow/skew_schedule constraints/func.sdc
 INPUTS_shift_hold = flow/shift_hold.tcl flow/settings.tcl flow/stage_report.tcl constraints/shift.sdc
 INPUTS_grt = flow/global_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 INPUTS_route = flow/detail_route.tcl flow/settings.tcl
+INPUTS_eco = flow/eco.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_final = flow/final.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 
 stitch: $(BUILD)/6_stitch.odb
@@ -85,6 +86,7 @@ cts: $(BUILD)/7_cts.odb
 shift_hold: $(BUILD)/7_shift.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/10_final.odb
 gds: $(BUILD)/results/final.gds
 
@@ -105,7 +107,12 @@ $(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(STAMPS)/route.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_route.log flow/detail_route.tcl
 	grep 'Number of violations' $(BUILD)/9_route.log > $(BUILD)/reports/9_route_violations.rpt
 
-$(BUILD)/10_final.odb: $(BUILD)/9_route.odb $(STAMPS)/final.sha
+# Hold repair on the routed database, a round for each mode
+$(BUILD)/9_eco.odb: $(BUILD)/9_route.odb $(STAMPS)/eco.sha
+	ECO_MODE=func ECO_INPUT=9_route ECO_OUTPUT=9_eco_func $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_func.log flow/eco.tcl
+	ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco.tcl
+
+$(BUILD)/10_final.odb: $(BUILD)/9_eco.odb $(STAMPS)/final.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/10_final.log flow/final.tcl
 
 # GDS

@@ -57,27 +57,17 @@ dict for {net flops} $branches {
     dict lappend domains $port $net
 }
 
-# Chains per domain, in proportion to its flops, at least one each
+# Chains per domain
+# The constraints time each chain's ports on its domain's clock, chains 0 to
+# 13 on clk_smp, 14 on hclk and 15 on clk_acq, so the split is fixed here.
+set chain_counts [dict create clk_smp 14 hclk 1 clk_acq 1]
+if {[tcl::mathop::+ {*}[dict values $chain_counts]] != $scan_chains} {
+    error "scan_stitch: the chain split does not give $scan_chains chains"
+}
 set flop_count 0
 dict for {net flops} $branches {
     incr flop_count [llength $flops]
 }
-set chain_counts [dict create]
-set largest ""
-set largest_size 0
-dict for {port nets} $domains {
-    set size 0
-    foreach net $nets {
-        incr size [llength [dict get $branches $net]]
-    }
-    dict set chain_counts $port [expr {max(1, round($scan_chains * double($size) / $flop_count))}]
-    if {$size > $largest_size} {
-        set largest $port
-        set largest_size $size
-    }
-}
-set assigned [tcl::mathop::+ {*}[dict values $chain_counts]]
-dict incr chain_counts $largest [expr {$scan_chains - $assigned}]
 
 # Tour units
 # A synchronizer's stages form one unit, stitched in stage order, so that no
@@ -136,9 +126,15 @@ proc nearest_tour {units start} {
 # Chains by domain
 # Each domain's branches are walked south to north, and the walk is cut into
 # chains of equal length at unit boundaries.
+# The domains take their chains in the constraints' order.
+set domain_order {clk_smp hclk clk_acq}
+if {[lsort [dict keys $domains]] ne [lsort $domain_order]} {
+    error "scan_stitch: clock domains [dict keys $domains], expected $domain_order"
+}
 set core [$block getCoreArea]
 set chains {}
-dict for {port nets} $domains {
+foreach port $domain_order {
+    set nets [dict get $domains $port]
     set ordered {}
     foreach net $nets {
         set sum 0

@@ -157,9 +157,13 @@ The failures and their causes:
   hold in func mode only. The fix is hold repair with the shift SDC as
   well, and holding the internal asynchronous clears inactive while
   ``scan_mode`` is set, an RTL change.
-- Slew: the ``acq_rst_n`` synchronizers' reset pins see 3.98 ns, because
-  the asynchronous reset nets run unbuffered from the pin to the three
-  synchronizers.
+- Slew: the ``acq_rst_n`` synchronizers' reset pins see 3.98 ns. A later
+  look at the database showed the cause: one TIEHI cell drives 277 pins
+  across the die (every asynchronous flop's unused reset or set pin among
+  them), because the flow never spread the tie cells. A second group,
+  0.66 ns on nets that ``scan_mode`` holds constant (the SRAM write
+  blocking), went unrepaired because ``repair_design`` passes over nets
+  under case analysis.
 - IR drop: 4.93% on VDD, worst at the record FIFO macro at the south-east
   corner. The grid above the macros is too sparse for the power the
   specification assigns them.
@@ -169,3 +173,30 @@ The failures and their causes:
   ``build/signoff/r2b``) passes both: crossings 8 of 8, exceptions 3 of 3.
 - Goals: this run had no bench, so ``bench_symbol_rate_mbd`` was not
   measured (750.06 MBd in CI's bench run).
+
+Logic checks on this database
+-----------------------------
+
+``signoff run signoff/edenton_trg.toml --only gatesim,equiv,rtl -j 6``
+(folder ``build/signoff/r2_logic``) ran later, with the RTL of commit
+1f35455, whose only change is the test-mode hold on the handshake clear.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 103 s
+   PASS  gatesim      24 of 24 items passed, 507 s
+   FAIL  rtl          3 of 6 items passed, 523 s
+           fail registers: 3347 of 10427 registers' next states differ from the RTL
+           fail resets: 6 of 10348 registers' resets and sets differ from the RTL
+           fail macros: 6 of 1864 macro inputs differ from the RTL
+
+The reset item is the newer RTL's test-mode hold on the clear
+synchronizers, which this netlist predates. The register and macro items
+come from names. ORFS synthesis inferred the register arrays (the
+descrambler's run counters, the FFE's partial products, among others) as
+memories, widened them and named the flops after the wide words, so the
+netlist's ``run[1][0]`` stands for the RTL's ``run[4][0]``. The
+canonicalize hook ``flow/synth_canonicalize.tcl`` now maps the arrays word
+by word before synthesis. The rtl check on the scan netlist of the
+resynthesized RTL (a configuration copy pointing at ``2_scan.odb``, folder
+``build/signoff/rtl_try``) then passes, 6 of 6 items in 245 s.

@@ -1,0 +1,81 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/stage_report.tcl
+
+# One round of repair on the routed database, in the mode that ECO_MODE
+# names. A session times one mode, so each mode has its own round.
+set mode $::env(ECO_MODE)
+read_db $build/$::env(ECO_INPUT).odb
+read_corners
+dict for {layer resistance} $upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+set_dont_use [get_lib_cells $dont_use_cells]
+set_dont_touch [get_cells -hierarchical *u_delay_buffer*]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/eco
+write_spef $build/eco/$mode.spef
+read_spef -corner slow $build/eco/$mode.spef
+read_spef -corner fast $build/eco/$mode.spef
+report_stage 9_eco_${mode}_before {slow fast}
+
+# Repair
+# Cells that exist, where they stand and their masters, so that the nets of
+# new, moved and resized cells lose their wires and are routed again.
+proc cell_state {inst} {
+    list {*}[$inst getLocation] [[$inst getMaster] getName]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+
+# Slew on the extracted wires, in the func round, with scan_mode lifted as in
+# placement
+if {$mode eq "func"} {
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 5
+    set_case_analysis 0 [get_ports scan_mode]
+}
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement {20 20}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: [dict size $touched] nets of new, moved or resized cells routed again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -droute_end_iter $detail_route_iterations -verbose 1
+check_placement -verbose
+
+# Figures after the round, on fresh parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/$mode.spef
+read_spef -corner slow $build/eco/$mode.spef
+read_spef -corner fast $build/eco/$mode.spef
+report_stage 9_eco_$mode {slow fast}
+
+write_db $build/$::env(ECO_OUTPUT).odb
