@@ -13,7 +13,7 @@ STAGE_ENV = BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDI
 
 .PHONY: flow synth scan floorplan pdn place check_floorplan FORCE
 .PHONY: ci ci-function ci-flow ci-scripts bench function early cases unit
-.PHONY: four_state_reset loop_latency check_bad_inputs check_floorplan_bad picture
+.PHONY: four_state_reset loop_latency loop_latency_netlist check_bad_inputs check_floorplan_bad picture
 .PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views scan_shift idle_power
 
 flow: place
@@ -223,6 +223,11 @@ hold_area:
 vt_mix:
 	DATABASE=$(abspath $(CHECK_DB)) $(VT_MIX)
 
+# Loop latency on the final netlist
+LOOP_NETLIST ?= $(BUILD)/results/final.v
+loop_latency_netlist:
+	tclsh scripts/loop_latency/loop_latency.tcl -netlist $(LOOP_NETLIST) rtl/files.f
+
 # Shift through every chain of the final netlist
 SCAN_NETLIST ?= $(BUILD)/results/final.v
 scan_shift:
@@ -260,5 +265,5 @@ signoff: views
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
 	    echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs
-	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift idle_power check_own_bad_inputs
+	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power check_own_bad_inputs
 	test "$$(cat build/signoff/full.status)" = 0

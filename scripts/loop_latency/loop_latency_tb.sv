@@ -13,7 +13,6 @@ module loop_latency_tb #(
   localparam logic [24:0] WINDOW_LOW = 25'h01_0000;
   localparam logic [24:0] WINDOW_HIGH = 25'h09_0000;
   localparam logic [24:0] LARGEST_STEP = 25'h03_8000;
-  localparam int LATENCY_LIMIT = 14;
 
   // Channel register offsets
   localparam logic [13:0] CTRL = 14'h0000;
@@ -66,16 +65,16 @@ module loop_latency_tb #(
   logic        hresp [COPIES];
   logic [24:0] position [COPIES][CHANNELS];
 
-  // NCO position access
+  // NCO position and coefficient table access
   // The script writes these macros for RTL, where the bench writes the
   // register, or for a netlist, where it forces the flops' outputs for a cycle.
-`include "nco_position.svh"
+`include "design_access.svh"
 
   logic [24:0] forced_position [COPIES][CHANNELS];
 
-  // Coefficient tables, written straight into every copy's macro model
-  // The 512 AHB writes a channel would take 40,000 cycles, which on a
-  // netlist cost more than the rest of the run.
+  // Coefficient tables
+  // They are written straight into every copy's macro model, because their
+  // 1,024 AHB writes would take 40,000 cycles, six times the rest of the run.
   logic [63:0] coefficients [CHANNELS][256];
   bit          tables_loaded = 1'b0;
 
@@ -254,6 +253,10 @@ module loop_latency_tb #(
       fail("+case0 and +case1 must name the two cases");
       $finish;
     end
+    if ($value$plusargs("first_step=%d", first_step) && first_step < 1) begin
+      fail("+first_step must be at least 1");
+      $finish;
+    end
     for (int c = 0; c < CHANNELS; c++) begin
       adc_count[c] = case_number(case_path[c], "cycles");
       setup_count[c] = case_number(case_path[c], "setup_writes");
@@ -297,6 +300,9 @@ module loop_latency_tb #(
   endfunction
 
   // Injection results
+  // Copy k makes phase step number first_step + k - 1, so a run of few
+  // copies can take any part of the full set of steps.
+  int          first_step = 1;
   int          latency [COPIES][CHANNELS];
   int          gap [COPIES][CHANNELS];
   int          inject_cycle [COPIES][CHANNELS];
@@ -306,9 +312,9 @@ module loop_latency_tb #(
 
   // Phase steps
   // Copy k steps each channel's NCO position once, at an emission cycle of its
-  // own time. The step is 1/32 of a symbol, at most 3.5 samples, and points
-  // to the middle of the emission window so that this symbol still leaves in
-  // its cycle. The response is the first edge at which the two positions no
+  // step number's time. The step is 1/32 of a symbol, at most 3.5 samples,
+  // and points to the middle of the emission window so that this symbol still
+  // leaves in its cycle. The response is the first edge at which the two positions no
   // longer differ by the step. A change that follows an emission seen by one
   // copy only comes from the step itself, and that injection is set aside.
   for (genvar k = 1; k < COPIES; k++) begin : disturb
@@ -322,7 +328,7 @@ module loop_latency_tb #(
         inject_cycle[k][c] = -1;
         outcome[k][c] = "not injected";
         wait (injecting);
-        repeat (k * 41 + c * 13) @(posedge clk_smp);
+        repeat ((first_step + k - 1) * 41 + c * 13) @(posedge clk_smp);
         #0.5;
         while (!emits(position[k][c])) begin
           @(posedge clk_smp);
@@ -372,10 +378,7 @@ module loop_latency_tb #(
     end
   end
 
-  // Setup, lock and summary
-  int figure [CHANNELS];
-  string channel_name [CHANNELS] = '{"750 MBd, MAIN_TAP 1", "100BASE-T1, MAIN_TAP 0"};
-
+  // Setup and lock
   initial begin
     logic [31:0] value;
     logic [31:0] ctrl [CHANNELS];
@@ -460,50 +463,17 @@ module loop_latency_tb #(
     if (!failed) begin
       repeat (2000) @(posedge clk_smp);
       injecting = 1'b1;
-      repeat (COPIES * 41 + 26 + 40 + 2 * WATCH_CYCLES) @(posedge clk_smp);
+      repeat ((first_step + COPIES - 1) * 41 + 26 + 40 + 2 * WATCH_CYCLES) @(posedge clk_smp);
     end
 
-    // Summary
-    // Data can only delay the response, for example a zero decision next to
-    // the stepped symbol. So each class of injection, by the cycles to the
-    // next symbol, is judged by its quickest response, and the latency is
-    // the slowest of those classes.
+    // Results
     for (int c = 0; c < CHANNELS; c++) begin
-      int quickest [int];
-      quickest.delete();
-      figure[c] = -1;
       for (int k = 1; k < COPIES; k++) begin
-        $display("INJECTION channel %0d copy %0d: cycle %0d, next symbol after %0d cycles, %s, latency %0d",
-                 c, k, inject_cycle[k][c], gap[k][c], outcome[k][c], latency[k][c]);
-        if (latency[k][c] > 0) begin
-          if (!quickest.exists(gap[k][c]) || latency[k][c] < quickest[gap[k][c]]) begin
-            quickest[gap[k][c]] = latency[k][c];
-          end
-        end
-      end
-      for (int k = 1; k < COPIES; k++) begin
-        if (gap[k][c] > 0 && !quickest.exists(gap[k][c])) begin
-          fail($sformatf("channel %0d: no loop response for symbols followed by a gap of %0d cycles", c, gap[k][c]));
-        end
-      end
-      foreach (quickest[g]) begin
-        $display("NOTE channel %0d (%s): next symbol after %0d cycles, latency %0d", c, channel_name[c], g, quickest[g]);
-        if (quickest[g] > figure[c]) begin
-          figure[c] = quickest[g];
-        end
-      end
-      if (figure[c] < 0) begin
-        fail($sformatf("channel %0d: no injection gave a loop response", c));
+        $display("INJECTION channel %0d step %0d: cycle %0d, next symbol after %0d cycles, %s, latency %0d",
+                 c, first_step + k - 1, inject_cycle[k][c], gap[k][c], outcome[k][c], latency[k][c]);
       end
     end
-
-    $display("FIGURE loop_latency_cycles_100base_t1 %0d", figure[1]);
-    $display("FIGURE loop_latency_cycles %0d", figure[0]);
-    if (failed || figure[0] < 0 || figure[0] > LATENCY_LIMIT) begin
-      $display("FAIL loop_latency: %0d cycles at 750 MBd, limit %0d", figure[0], LATENCY_LIMIT);
-    end else begin
-      $display("PASS loop_latency: %0d cycles at 750 MBd, limit %0d", figure[0], LATENCY_LIMIT);
-    end
+    $display("END");
     $finish;
   end
 
@@ -511,7 +481,6 @@ module loop_latency_tb #(
   initial begin
     #200us;
     fail("watchdog");
-    $display("FAIL loop_latency: watchdog");
     $finish;
   end
 
