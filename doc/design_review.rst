@@ -119,10 +119,12 @@ First review
        513 tracks on M3, M5 and M7 at full use.
      - serious
      - The pattern table's pin channel is at least 12 um, and straps over
-       the macros are sparse so wires can leave on M5 and M7.
-     - global route in runs r1 and r2 (no overflow, 18% of the resources
-       used, detailed route clean), and the floorplan script in CI, which
-       holds the 12 um channel
+       the macros are sparse so wires can leave on M5 and M7. The M5
+       straps over the macros were later set to a 2.16 um pitch for the
+       static drop (4.93% in run r2), and M7 stays at 10.8 um.
+     - global route in runs r1, r2 and r3 (no overflow, 19% of the
+       resources used in r3 with the denser M5, detailed route clean), and
+       the floorplan script in CI, which holds the 12 um channel
 
 Lesser findings
 ~~~~~~~~~~~~~~~

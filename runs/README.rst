@@ -87,3 +87,25 @@ are typical-only, so every figure that rests on them is an estimate.
      - 
      - 
      - :doc:`r2_first_gds`
+   * - r2 logic
+     - r2's database, RTL of commit 1f35455
+     - gatesim, equiv pass; rtl fails on flop names
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r2_first_gds`
+   * - r3
+     - clean checkout of commit 9b82e56
+     - GDS and sign-off, verdict FAIL
+     - +20.0
+     - 0
+     - -8.4 (FF func), -47.6 (SS shift)
+     - 0
+     - 0
+     - 77,964
+     - 10,890
+     - :doc:`r3_clean_rebuild`
