@@ -91,6 +91,9 @@ if {[llength $macros] != 16} {
     lappend faults "[llength $macros] macros, expected 16"
 }
 set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
 foreach inst $macros {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -99,11 +102,24 @@ foreach inst $macros {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend faults "$name is not fixed"
     }
-    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    # The floorplan moves each macro outward by less than one M4 track pitch,
+    # so that its pins sit on the tracks. That is its only way past the core.
+    set overhang [expr {$south ? [$core yMin] - [$box yMin] : [$box yMax] - [$core yMax]}]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]
+            || ($south && [$box yMax] > [$core yMax]) || (!$south && [$box yMin] < [$core yMin])} {
         lappend faults "$name lies outside the core"
     }
-    if {($south && [$box yMin] != [$core yMin]) || (!$south && [$box yMax] != [$core yMax])} {
-        lappend faults "$name is not flush with its outer core edge"
+    if {$overhang < 0 || $overhang >= $m4_pitch} {
+        lappend faults [format "%s is %.3f um off its outer core edge, not within one M4 track pitch beyond it" \
+            $name [um [expr {-$overhang}]]]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+            lappend faults "$name has pins off the M4 tracks"
+            break
+        }
     }
     if {![string match "u_ch[expr {$south ? 0 : 1}].*" $name]} {
         lappend faults "$name is in the wrong half"
@@ -165,7 +181,7 @@ if {$intruders > 5} {
 if {[llength $faults]} {
     result macros FAIL [join $faults "\n                          "]
 } else {
-    result macros PASS "16 macros flush with their edges, pins facing their channels, keep-outs clear"
+    result macros PASS "16 macros on their edges and the M4 tracks, pins facing their channels, keep-outs clear"
 }
 
 # Pin sides by interface

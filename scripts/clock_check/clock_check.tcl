@@ -33,7 +33,7 @@ if {![info exists ::env(CORNER)]} {
     set verdicts {}
     set failed {}
     set seconds 1800
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
         set ::env(CORNER) $corner
         set log $scratch/clock_check_$corner.log
         set status [catch {exec timeout $seconds openroad -no_init -no_splash -exit -threads 3 \
@@ -76,6 +76,12 @@ read_db $database
 switch $corner {
     slow {set libraries $slow_libraries}
     fast {set libraries $fast_libraries}
+    typical {
+        set libraries [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT,RVT}_TT_nldm_2*.lib*]]
+        foreach name $macro_masters {
+            lappend libraries $platform/lib/NLDM/$name.lib
+        }
+    }
     default {finish FAIL "unknown corner $corner"}
 }
 foreach library $libraries {
@@ -350,6 +356,22 @@ foreach item $smp_sinks {
     }
 }
 puts [format "insertion clk_smp without the SDC's derates: %.1f ps (not judged)" $nominal_insertion]
+
+# Mean clk_smp tree without the derates, against the plan's 250 ps at SS
+set sum 0.0
+set items [dict get $groups [list clk_smp flop]]
+foreach item $items {
+    set pin [lindex $item 1]
+    set latency -1e9
+    foreach edge {rise fall} {
+        if {[dict exists $sink_edges $pin $edge]} {
+            set latency [expr {max($latency, [get_property $pin arrival_max_$edge] - [dict get $sink_edges $pin $edge])}]
+        }
+    }
+    set sum [expr {$sum + $latency}]
+}
+puts [format "mean clk_smp tree at unscheduled flops without the SDC's derates: %.1f ps (not judged)" \
+    [expr {$sum / [llength $items]}]]
 
 set figure [format "insertion %.1f ps, skew %s ps, %s" $insertion [join $skews ", "] $offset_figure]
 if {[dict size $failures]} {
