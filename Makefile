@@ -28,14 +28,6 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The clock tree reads only the sinks and levels of the skew schedule, so
-# its measured offsets and paths can be updated without a new tree.
-$(STAMPS)/cts.sha: FORCE
-	@mkdir -p $(STAMPS)
-	@sha256sum $(filter-out flow/skew_schedule,$(INPUTS_cts)) > $@.new
-	@awk '!/^[[:space:]]*(#|$$)/ {print $$1, $$2}' flow/skew_schedule | sha256sum >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 INPUTS_synth = $(RTL) flow/config.mk flow/dont_use.mk flow/synth_canonicalize.tcl constraints/func.sdc
 INPUTS_scan = flow/scan_replace.tcl flow/settings.tcl
 INPUTS_floorplan = flow/floorplan.tcl flow/settings.tcl
@@ -86,7 +78,7 @@ INPUTS_cts = flow/cts.tcl flow/settings.tcl flow/stage_report.tcl flow/skew_sche
 INPUTS_shift_hold = flow/shift_hold.tcl flow/settings.tcl flow/stage_report.tcl constraints/shift.sdc
 INPUTS_grt = flow/global_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 INPUTS_route = flow/detail_route.tcl flow/settings.tcl
-INPUTS_eco = flow/eco.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco = flow/eco.tcl flow/eco_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_final = flow/final.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 
 stitch: $(BUILD)/6_stitch.odb
@@ -118,7 +110,9 @@ $(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(STAMPS)/route.sha
 # Hold repair on the routed database, a round for each mode
 $(BUILD)/9_eco.odb: $(BUILD)/9_route.odb $(STAMPS)/eco.sha
 	ECO_MODE=func ECO_INPUT=9_route ECO_OUTPUT=9_eco_func $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_func.log flow/eco.tcl
+	ECO_MODE=func ECO_OUTPUT=9_eco_func $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_func_route.log flow/eco_route.tcl
 	ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco.tcl
+	ECO_MODE=shift ECO_OUTPUT=9_eco $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_shift_route.log flow/eco_route.tcl
 
 $(BUILD)/10_final.odb: $(BUILD)/9_eco.odb $(STAMPS)/final.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/10_final.log flow/final.tcl

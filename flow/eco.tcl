@@ -68,14 +68,18 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-detailed_route -droute_end_iter $detail_route_iterations -verbose 1
-check_placement -verbose
 
-# Figures after the round, on fresh parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/$mode.spef
-read_spef -corner slow $build/eco/$mode.spef
-read_spef -corner fast $build/eco/$mode.spef
-report_stage 9_eco_$mode {slow fast}
+# Touched nets without guides would leave the router nothing to follow.
+set unguided {}
+dict for {name net} $touched {
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided $name
+    }
+}
+if {[llength $unguided]} {
+    error "eco: [llength $unguided] rerouted nets have no guides: [lrange $unguided 0 9]"
+}
 
-write_db $build/$::env(ECO_OUTPUT).odb
+# The router runs in a session of its own, on the saved guides, as after
+# the global route stage.
+write_db $build/$::env(ECO_OUTPUT)_grt.odb
