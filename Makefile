@@ -78,7 +78,7 @@ INPUTS_cts = flow/cts.tcl flow/settings.tcl flow/stage_report.tcl flow/skew_sche
 INPUTS_shift_hold = flow/shift_hold.tcl flow/settings.tcl flow/stage_report.tcl constraints/shift.sdc
 INPUTS_grt = flow/global_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 INPUTS_route = flow/detail_route.tcl flow/settings.tcl
-INPUTS_eco = flow/eco.tcl flow/eco_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_final = flow/final.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 
 stitch: $(BUILD)/6_stitch.odb
@@ -109,6 +109,7 @@ $(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(STAMPS)/route.sha
 
 # Hold repair on the routed database, a round for each mode
 $(BUILD)/9_eco.odb: $(BUILD)/9_route.odb $(STAMPS)/eco.sha
+	ECO_INPUT=9_route $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/eco_extract.tcl
 	ECO_MODE=func ECO_INPUT=9_route ECO_OUTPUT=9_eco_func $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_func.log flow/eco.tcl
 	ECO_MODE=func ECO_OUTPUT=9_eco_func $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_func_route.log flow/eco_route.tcl
 	ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco.tcl

@@ -18,13 +18,11 @@ set_dont_touch [get_cells -hierarchical *u_delay_buffer*]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build/eco
-write_spef $build/eco/$mode.spef
-read_spef -corner slow $build/eco/$mode.spef
-read_spef -corner fast $build/eco/$mode.spef
+# Parasitics of the routed wires, extracted in a session of their own,
+# since extraction drops the router's patches from the database
+set spef $build/eco/$::env(ECO_INPUT).spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_stage 9_eco_${mode}_before {slow fast}
 
 # Repair
@@ -40,10 +38,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Slew on the extracted wires, in the func round, with scan_mode lifted as in
-# placement
+# placement. Sign-off reads slews about 10% above this extraction (23 pins at
+# 334 to 344 ps in run r3, where the same stage of run r4 reads 312 ps at
+# worst), so the margin is 15%.
 if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 5
+    repair_design -slew_margin 15
     set_case_analysis 0 [get_ports scan_mode]
 }
 repair_timing -hold -hold_margin 5

@@ -10,6 +10,10 @@ detailed_route -output_drc $build/reports/9_eco_${mode}_drc.rpt \
 check_antennas -report_file $build/reports/9_eco_${mode}_antennas.rpt
 check_placement -verbose
 
+write_db $build/$::env(ECO_OUTPUT).odb
+
+# Figures on fresh parasitics, after the database is written, since
+# extraction drops the router's patches
 read_corners
 dict for {layer resistance} $upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
@@ -19,9 +23,8 @@ read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/$mode.spef
-read_spef -corner slow $build/eco/$mode.spef
-read_spef -corner fast $build/eco/$mode.spef
+set spef $build/eco/$::env(ECO_OUTPUT).spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 report_stage 9_eco_$mode {slow fast}
-
-write_db $build/$::env(ECO_OUTPUT).odb
