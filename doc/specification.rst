@@ -805,12 +805,20 @@ is 18,008 / 0.52 = 34,600 um², which at 1.2:1 is about 204 um wide and
 170 um high. The first synthesis replaces the cell estimate, and the outline
 is fixed at RTL freeze.
 
+Synthesis gives about 73,000 cells and 10,600 um² of standard cells, so at
+52% the outline frozen with the RTL (commit 1f35455) is a die of
+225.180 x 187.650 um (42,255.0 um²) around a core of 222.588 x 185.490 um
+(41,287.8 um²). The die extends 1.08 um beyond the core at the north and
+south edges and 1.296 um at the east and west edges, for the pins.
+
 Channel 0 fills the south half and channel 1 the north half, mirrored about
 the horizontal midline. Each channel's macros stand in a row along its
 outer edge, flush with the core edge, in data-flow order from west to east:
 coefficient table, pattern table, the four history banks and the two FIFO
 macros at the east edge. We keep them flush because short rows beside a
-macro get no tap cells. Each channel's logic runs west to east in the band
+macro get no tap cells. Each macro then moves outward by less than one M4
+track pitch, so that its pins sit on the M4 tracks, where the router finds
+access to them. Each channel's logic runs west to east in the band
 between its macro row and the midline, and the AHB slave, the time stamp
 counter and the clock root sit on the midline. Each half is 85 um high, so
 the logic band is 38 to 51 um deep.
