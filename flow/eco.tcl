@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
+source [file dirname [info script]]/icg_views.tcl
 
 # One round of repair on the routed database, in the mode that ECO_MODE
 # names. A session times one mode, so each mode has its own round.
@@ -46,7 +47,9 @@ if {$mode eq "func"} {
     repair_design -slew_margin 15
     set_case_analysis 0 [get_ports scan_mode]
 }
-repair_timing -hold -hold_margin 5
+# Sign-off read one path into a coefficient table's write data 7.5 ps below
+# this stage's figure in run r4, so the margin is 10 ps.
+repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {20 20}
 
 set touched [dict create]

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
+source [file dirname [info script]]/icg_views.tcl
 
 # Detailed route of one ECO round, then its figures on fresh parasitics
 set mode $::env(ECO_MODE)
