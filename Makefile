@@ -79,6 +79,7 @@ INPUTS_shift_hold = flow/shift_hold.tcl flow/settings.tcl flow/stage_report.tcl 
 INPUTS_grt = flow/global_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 INPUTS_route = flow/detail_route.tcl flow/settings.tcl
 INPUTS_eco = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/icg_views.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco_last = $(INPUTS_eco)
 INPUTS_final = flow/final.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 
 stitch: $(BUILD)/6_stitch.odb
@@ -86,7 +87,7 @@ cts: $(BUILD)/7_cts.odb
 shift_hold: $(BUILD)/7_shift.odb
 grt: $(BUILD)/8_grt.odb
 route: $(BUILD)/9_route.odb
-eco: $(BUILD)/9_eco.odb
+eco: $(BUILD)/9_eco_last.odb
 final: $(BUILD)/10_final.odb
 gds: $(BUILD)/results/final.gds
 
@@ -115,7 +116,13 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_route.odb $(STAMPS)/eco.sha
 	ECO_MODE=shift ECO_INPUT=9_eco_func ECO_OUTPUT=9_eco $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco.tcl
 	ECO_MODE=shift ECO_OUTPUT=9_eco $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_shift_route.log flow/eco_route.tcl
 
-$(BUILD)/10_final.odb: $(BUILD)/9_eco.odb $(STAMPS)/final.sha
+# A last func round, since routing a round's repair leaves a few paths short
+# of its margin (one func hold path at -2.4 ps at FF in run r5)
+$(BUILD)/9_eco_last.odb: $(BUILD)/9_eco.odb $(STAMPS)/eco_last.sha
+	ECO_MODE=func ECO_INPUT=9_eco ECO_OUTPUT=9_eco_last $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_last.log flow/eco.tcl
+	ECO_MODE=func ECO_OUTPUT=9_eco_last $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_last_route.log flow/eco_route.tcl
+
+$(BUILD)/10_final.odb: $(BUILD)/9_eco_last.odb $(STAMPS)/final.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/10_final.log flow/final.tcl
 
 # GDS

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
 
-read_db $build/9_eco.odb
+read_db $build/9_eco_last.odb
 read_corners
 dict for {layer resistance} $upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
