@@ -28,6 +28,14 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The clock tree reads only the sinks and levels of the skew schedule, so
+# its measured offsets and paths can be updated without a new tree.
+$(STAMPS)/cts.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out flow/skew_schedule,$(INPUTS_cts)) > $@.new
+	@awk '!/^[[:space:]]*(#|$$)/ {print $$1, $$2}' flow/skew_schedule | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 INPUTS_synth = $(RTL) flow/config.mk flow/dont_use.mk flow/synth_canonicalize.tcl constraints/func.sdc
 INPUTS_scan = flow/scan_replace.tcl flow/settings.tcl
 INPUTS_floorplan = flow/floorplan.tcl flow/settings.tcl

@@ -102,9 +102,11 @@ First review
      - serious
      - Nominal tree at most 250 ps at SS, early offsets preferred, and no
        late offset may take a flop past 350 ps.
-     - ``scripts/clock_check`` at SS and FF on the routed design: 322.8 ps
-       insertion and 75.8 ps skew at SS in run r2. The nominal tree there is
-       253 ps at SS, 3 ps above the plan, and no late offset was applied
+     - ``scripts/clock_check`` at SS, TT and FF on the final design of run
+       r5: 324.3 ps insertion and 70.2 ps ``clk_smp`` skew at SS, offsets
+       from -16.3 to +17.8 ps. The mean tree at the unscheduled flops is
+       262.0 ps at SS without derates, 12 ps above the plan, which stays
+       open
    * - DR9
      - The register banks on the free clock put 1,600 to 2,400 of 8,000
        sinks on the ungated net, so idle costs 13.5 to 19% of full load
@@ -112,8 +114,8 @@ First review
      - serious
      - A third root gate per channel, ``regs``, opens only for an access and
        during reset. About 560 sinks stay ungated.
-     - an idle power script on the final netlist, not yet written; the
-       full-load power of run r2 is 123.0 mW
+     - ``scripts/idle_power`` on the final layout of run r5: idle
+       standard-cell power 2.468 mW against 34.472 mW at full load, 7.16%
    * - DR10
      - The pattern table has 521 pins on one edge, and an 8 um channel holds
        513 tracks on M3, M5 and M7 at full use.

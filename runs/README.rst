@@ -109,3 +109,25 @@ are typical-only, so every figure that rests on them is an estimate.
      - 77,964
      - 10,890
      - :doc:`r3_clean_rebuild`
+   * - r4
+     - empty build folder, commit 0bdda29; ECO stage of commit 36e0e3a
+     - GDS and sign-off, verdict FAIL
+     - +21.6
+     - 0
+     - -2.5 (FF func), -46.4 (SS shift)
+     - 0
+     - 0
+     - 78,047
+     - 10,898
+     - :doc:`r4_make_signoff`
+   * - r5
+     - r4's build folder, ECO stage of commits 9d115ad and d15d4a6
+     - GDS and sign-off, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +7.9 (FF shift)
+     - 0
+     - 0
+     - 78,310
+     - 10,917
+     - :doc:`r5_signoff_pass`

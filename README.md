@@ -8,69 +8,78 @@ issues a time-stamped trigger and sends the surrounding frames as 128-bit
 records on `clk_acq`. Configuration is AHB-Lite on `hclk`. The block is built
 flat in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) with 16 SRAM macros.
 
-![Placed layout, run p2](doc/layout.png)
+![Routed layout, run r5](doc/layout.png)
 
-The picture is the placed database of run p2 (`make picture`): channel 0 in
+The picture is the final database of run r5 (`make picture`): channel 0 in
 the south half, channel 1 in the north half, each channel's macros along its
 outer edge in data-flow order from west to east.
 
 ## Targets and results
 
-The block is **not signed off**. The figures come from run r2, the first
-routed database and GDS, which was made from the RTL of commit 56fb67b with
-the stage scripts of commit 404fb41, and from its sign-off run (folder
-`build/signoff/r2`, configuration of commit 61c33b4), unless the run column
-names another. The pending list (`signoff/pending`) holds every item that
-fails.
+The block is **signed off**: `make signoff` gave `SIGNOFF PASS edenton_trg:
+28 passed` in run r5, and every own check passed. Run r5 is the last restart
+of run r4, a `make signoff` from an empty build folder, at commit d15d4a6,
+whose stages up to detailed routing are those of commit 0bdda29 (unchanged
+inputs). The figures below come from run r5 unless the run column names
+another. The pending list (`signoff/pending`) is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | +13.4 ps (func), +4090 ps (shift); met at TT and FF too | r2 sign-off |
-| Hold at SS and FF, both modes | slack >= 0 | func -12.9 ps at FF on one scan_in path; shift -85 ps on 35 to 61 endpoints | r2 sign-off (open) |
-| Timing-recovery loop latency at 750 MBd | at most 14 cycles | 12 cycles (RTL) | `make loop_latency`, commit 408cf3a |
-| Symbol rate, workload at 750 MBd + 100 ppm | at least 750 MBd | 750.06 MBd | signoff bench in CI, commit 408cf3a |
-| `clk_smp` insertion at every flop | at most 350 ps | 322.8 ps at SS, 213.9 ps at FF (`make clock_check`, with derates) | r2 |
-| Skew among unscheduled flops | at most 80 ps | 75.8 ps at SS, 52.8 ps at FF | r2 |
-| Scheduled offsets | within 100 ps of nominal | every SRAM moved one level up: -16 to +32 ps; the planned early offset on the coefficient table came out 6 to 8 ps late | r2 |
-| Hold buffers | at most 10% of std-cell area | 2.34% (3,403 cells, 248 um2) | r2 |
-| Idle std-cell power | at most 15% of full load | not measured; full load is 123.0 mW (34.4 mW without macros) | r2 sign-off |
-| SLVT share | at most 32% of cells | 6.10% | r2 (`make vt_mix`) |
-| Outline | rectangle 1.2:1 at 52% starting utilization | 224.856 x 187.380 um die, 222.264 x 185.220 um core, 1.200:1, 52.0% | p2 |
-| Signal layers | M1 to M7, M8 and M9 for power | signals M2 to M7, clocks M5 to M7, supply pins on M9 | r2 sign-off (routing) |
-| Static IR drop | at most 2.5% per rail | 4.93% VDD, 3.63% VSS | r2 sign-off (open) |
-| DRC, LVS | clean | DRC 0 markers beyond the stock blocks', LVS pass, 0 router violations | r2 sign-off |
-| Size | about 50,000 placed instances | 75,576 placed cells, 72,270 after synthesis with 8 FFE taps | r2, s1 |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | func +21.6 ps at SS (+253.3 TT, +313.6 FF); shift +4084 ps; TNS 0 | r5 sign-off |
+| Hold at SS and FF, both modes | slack >= 0 | func +26.1 SS, +16.7 TT, +9.8 FF; shift +21.6 SS, +16.7 TT, +7.9 FF (ps); TNS 0 | r5 sign-off |
+| Timing-recovery loop latency at 750 MBd | at most 14 cycles | 12 cycles on the RTL and on the final netlist | r5 (`make loop_latency loop_latency_netlist`) |
+| Symbol rate, workload at 750 MBd + 100 ppm | at least 750 MBd | 750.09 MBd | r5 sign-off (bench) |
+| `clk_smp` insertion at every flop | at most 350 ps | 324.3 ps SS, 253.6 ps TT, 215.6 ps FF, with the SDC's derates | r5 (`make clock_check`) |
+| Skew among unscheduled flops | at most 80 ps | `clk_smp` 70.2 / 59.8 / 55.2 ps, `clk_acq` 79.7 / 68.8 / 62.7 ps, `hclk` 8.8 / 8.5 / 8.6 ps (SS / TT / FF) | r5 |
+| Scheduled offsets | within 100 ps of nominal | -16.3 to +17.8 ps at SS, at most 22.2 ps at FF (`flow/skew_schedule`) | r5 |
+| Hold buffers | at most 10% of std-cell area | 2.98% (4,456 cells, 324.8 um²) | r5 (`make hold_area`) |
+| Idle std-cell power | at most 15% of full load | 7.16% (2.468 of 34.472 mW) | r5 (`make idle_power`) |
+| SLVT share | at most 32% of cells | 5.83% (4,569 of 78,310 cells) | r5 (`make vt_mix`) |
+| Outline | rectangle 1.2:1 at 52% starting utilization | die 225.180 x 187.650 um (42,255.0 um²), core 222.588 x 185.490 um (41,287.8 um²), 1.200:1, 51.94% | r5 (`make check_floorplan`) |
+| Signal layers | M1 to M7, M8 and M9 for power | no net above M7, supply pins on M9 | r5 sign-off (routing) |
+| Static IR drop | at most 2.5% per rail | VDD 1.20% (8.39 mV), VSS 1.14% (7.98 mV) | r5 sign-off |
+| DRC, LVS | clean | DRC passes (no marker beyond the stock blocks' rule classes), LVS passes, 0 router violations | r5 sign-off |
+| Size | about 50,000 placed instances | 78,310 placed cells, 72,970 after synthesis with 8 FFE taps | r5, s1 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`) and the design review (`doc/design_review.rst`); the
 reference model and the generated link cases; the full RTL with every unit and
-all 16 macros; the testbench with twelve runs, which passes on the RTL, with
-coverage at 97.9% of lines and 97.0% of branches and 28 of 30 and 17 of 20
-mutants caught; constraints for `func` and `shift`; the flow to GDS with scan
-chains, clock tree, routing and the hand-off views; CI, which runs the
-function checks, the flow through scan stitching with the early sign-off run,
-the floorplan and scan-chain check, and the own checks.
+all 16 macros; the testbench with twelve runs, with coverage at 97.9% of
+lines and 97.0% of branches and 28 of 30 and 17 of 20 mutants caught; the
+constraints for `func` and `shift`; the flow from synthesis through scan
+stitching, clock tree, routing and the ECO rounds to the GDS and the hand-off
+views; sign-off in both modes at SS, TT and FF (run r5, `runs/signoff.csv`);
+the own checks, each seen to fail on its bad input.
 
 Open:
 
-- Hold in shift mode and the asynchronous clears that toggle during shift,
-  the unbuffered reset nets' slew, and the IR drop (signoff/pending).
-- Run r2 is a first pass. The next run rebuilds everything from the
-  committed files, which already carry the scan-port constraints that fix
-  r2's func hold miss. The macro move that gives the router pin access
-  belongs in the floorplan.
-- Not run yet on a routed netlist: signoff's gatesim, equiv and rtl checks,
-  the idle-power comparison, and `make signoff` from a clean checkout.
-- The FFE is at the lowest allowed tap count (8), and the block is still about
-  50% above the planned 50,000 instances (runs/s1_first_synthesis.rst).
+- The nominal `clk_smp` tree is 262.0 ps at SS in the mean over the
+  unscheduled flops without the SDC's derates (275.1 ps with them), above
+  the plan's 250 ps (design review DR8). Insertion, skew and offsets meet
+  their limits, but the room for late offsets is smaller than planned.
+- The block has 78,310 placed cells, about 55% above the planned 50,000,
+  with the FFE at the lowest allowed tap count (runs/s1_first_synthesis.rst).
+- `clk_acq` skew is 79.7 ps at SS against 80 ps.
 - With `PRE_ADAPT` set, a small detector bias moves the stamps past their
   tolerance in the long model run (design review RF1).
+- Mutants 25, 29, 90, 92 and 102 survive the testbench.
+- The flow's timing views of the clock gates, and the flow's extraction,
+  read differently from sign-off. The ECO stage reads clock gate views
+  without the arc condition and repairs slew with a 15% margin
+  (`runs/r4_make_signoff.rst`). The stages before it still use the kit's
+  views, so shift-mode hold behind the root gates is first repaired there.
+- The skew schedule of the committed tree lists its entries in a new order
+  with run r5's offsets. The tree stage reads only the sinks and levels,
+  which did not change, but a kept build folder builds the tree once more.
 
-Flat timing across a hierarchy does not apply: the block is one flat level,
-so sign-off's own timing is the flat timing. RTL freeze has not been
-declared.
+The block is one flat level, so there is no timing across a hierarchy to
+add: sign-off's own timing of the flat layout is the flat timing.
+
+RTL freeze is declared at commit 1f35455, the last change to `rtl/`. The
+outline is fixed with it: a die of 225.180 x 187.650 um (42,255.0 um²)
+around a core of 222.588 x 185.490 um (41,287.8 um²).
 
 ## Building and testing
 
@@ -78,29 +87,46 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/edenton_trg.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with `signoff run --early` on the placed database
-and `make check_floorplan`, and the own checks (four-state reset, loop latency)
-with each check's bad input from `tests/cases`.
+It runs `signoff run signoff/edenton_trg.toml --only lock,design,bench,coverage,mutants`
+(coverage must reach 90% of lines and of branches), the flow through scan
+stitching with `signoff run --early` on the stitched database and
+`make check_floorplan` with its bad input, and the own checks on the RTL
+(four-state reset, loop latency) with each check's bad input from
+`tests/cases`.
 
-Other targets: `make place`, `make gds` and `make views` (synthesis to
-placement, then scan stitch, clock tree, routing, the final database with
-netlist, SPEF and GDS, and the abstract LEF, Liberty per corner and SDCs in
-`build/flow/results`; each stage is redone when its inputs' content
-changes), `make signoff` (everything to the views, the whole sign-off run and
-the own checks), `make bench`, `make function`, `make early`, the own checks
-(`four_state_reset`, `loop_latency`, `scan_shift`, `clock_check`,
-`hold_area`, `vt_mix`, each with its bad input under `check_bad_inputs` or
-`check_own_bad_inputs`), `make unit` (the unit benches), `make cases`
-(regenerates `tests/cases` from `model/`) and `make picture`.
-`python3 model/long_run.py` runs the long receiver-model run with a detector
-bias.
+`make signoff` rebuilds every stage from synthesis to the GDS and the
+views, runs the whole sign-off command, then the own checks on the final
+database and netlist, and ends on the sign-off verdict. The stages and
+their databases in `build/flow` are:
+
+| Stage | Target | Database |
+|---|---|---|
+| synthesis (ORFS) | `synth` | `1_synth.odb` |
+| scan flop swap, floorplan, power grid, placement | `place` | `2_scan.odb` to `5_place.odb` |
+| scan stitch by placement | `stitch` | `6_stitch.odb` |
+| clock tree with SRAM clock pins on the register tree, repair | `cts` | `7_cts.odb` |
+| shift-mode hold repair | `shift_hold` | `7_shift.odb` |
+| global route, antenna repair, repair | `grt` | `8_grt.odb` |
+| detailed route | `route` | `9_route.odb` |
+| ECO on the routed database, a func and a shift round | `eco` | `9_eco_func.odb`, `9_eco.odb` |
+| fill, netlist, DEF, SPEF | `final` | `10_final.odb`, `results/` |
+| GDS, abstract LEF, Liberty per corner, SDCs | `gds`, `views` | `results/` |
+
+Each stage is redone when its inputs' content changes. The own checks are
+`four_state_reset`, `loop_latency` (RTL), `loop_latency_netlist`,
+`scan_shift`, `clock_check` (SS, TT and FF), `hold_area`, `vt_mix` and
+`idle_power`, each with its bad input under `check_bad_inputs` or
+`check_own_bad_inputs`. Other targets are `make bench`, `make function`,
+`make early`, `make unit` (the unit benches), `make cases` (regenerates
+`tests/cases` from `model/`) and `make picture`. `python3 model/long_run.py`
+runs the long receiver-model run with a detector bias.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in
 `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
-Python 3 with NumPy, Tcl, and ImageMagick's `convert` for the picture.
-`build/` may be a link to a folder outside the checkout.
+Python 3 with NumPy, Tcl with tcllib (`json`), KLayout for the GDS, and
+ImageMagick's `convert` for the picture. `build/` may be a link to a folder
+outside the checkout.
 
 ## Layout of the repository
 
