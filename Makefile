@@ -86,7 +86,7 @@ INPUTS_cts = flow/cts.tcl flow/settings.tcl flow/stage_report.tcl flow/skew_sche
 INPUTS_shift_hold = flow/shift_hold.tcl flow/settings.tcl flow/stage_report.tcl constraints/shift.sdc
 INPUTS_grt = flow/global_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 INPUTS_route = flow/detail_route.tcl flow/settings.tcl
-INPUTS_eco = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/icg_views.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc constraints/shift.sdc
+INPUTS_eco = flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc constraints/shift.sdc
 INPUTS_eco_last = $(INPUTS_eco)
 INPUTS_final = flow/final.tcl flow/settings.tcl flow/stage_report.tcl constraints/func.sdc
 

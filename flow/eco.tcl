@@ -1,6 +1,5 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
-source [file dirname [info script]]/icg_views.tcl
 
 # One round of repair on the routed database, in the mode that ECO_MODE
 # names. A session times one mode, so each mode has its own round.
@@ -39,12 +38,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Slew on the extracted wires, in the func round, with scan_mode lifted as in
-# placement. Sign-off reads slews about 10% above this extraction (23 pins at
-# 334 to 344 ps in run r3, where the same stage of run r4 reads 312 ps at
-# worst), so the margin is 15%.
+# placement. On one database this extraction and sign-off's are the same net
+# for net, and so are the slews (run r7, 276.8 ps at SS and 287.7 ps at FF on
+# both). The margin of 5% covers the round's own reroute, which moved r7's
+# worst slew by 2.1 ps.
 if {$mode eq "func"} {
     unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 15
+    repair_design -slew_margin 5
     set_case_analysis 0 [get_ports scan_mode]
 }
 # Sign-off read one path into a coefficient table's write data 7.5 ps below
@@ -64,6 +64,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [dict size $touched] nets of new, moved or resized cells routed again"
+set handle [open $build/eco/$::env(ECO_OUTPUT)_touched.txt w]
+puts $handle [dict size $touched]
+close $handle
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

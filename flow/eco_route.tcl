@@ -1,6 +1,5 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/stage_report.tcl
-source [file dirname [info script]]/icg_views.tcl
 
 # Detailed route of one ECO round, then its figures on fresh parasitics
 set mode $::env(ECO_MODE)
@@ -66,9 +65,19 @@ if {[file exists $unrouted_file]} {
         }
     }
 }
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $build/reports/9_eco_${mode}_drc.rpt \
-    -droute_end_iter $detail_route_iterations -verbose 1
+
+# A round that changed no cell leaves every wire in place, and the router
+# would spend half an hour confirming it.
+set handle [open $build/eco/$::env(ECO_OUTPUT)_touched.txt]
+set touched [string trim [read $handle]]
+close $handle
+if {$touched > 0 || [file exists $unrouted_file]} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    detailed_route -output_drc $build/reports/9_eco_${mode}_drc.rpt \
+        -droute_end_iter $detail_route_iterations -verbose 1
+} else {
+    puts "eco_route: the round changed no net, so no detailed route"
+}
 check_antennas -report_file $build/reports/9_eco_${mode}_antennas.rpt
 check_placement -verbose
 

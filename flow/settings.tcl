@@ -12,11 +12,21 @@ foreach name $macro_masters {
     lappend slow_libraries $platform/lib/NLDM/$name.lib
 }
 
+# Wire estimates
+# Against the extraction rules, the platform's M7 capacitance reads 24% low
+# (0.147 against 0.193 fF/um, fitted on run r7's routed nets), so M7 takes
+# the fitted value. The other layers read within 14% of the fit, on the
+# pessimistic side, and stay as they are.
+proc set_wire_estimates {} {
+    source $::platform/setRC.tcl
+    set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.93E-01
+}
+
 proc read_libraries {} {
     foreach library $::slow_libraries {
         read_liberty $library
     }
-    source $::platform/setRC.tcl
+    set_wire_estimates
 }
 
 # Fast corner, for hold repair from the clock tree on. The macros keep their
@@ -28,6 +38,39 @@ foreach name $macro_masters {
     lappend fast_libraries $platform/lib/NLDM/$name.lib
 }
 
+# Clock gate views
+# The kit's ICG views give the CLK to GCLK arcs the condition "ENA + !ENA*SE",
+# and OpenSTA drops a conditioned arc once case analysis holds SE at 1, as
+# scan_mode does in shift mode. The registers behind every root gate were
+# then untimed in shift mode, while sign-off times them (run r4). Every stage
+# reads run-time copies of the sequential views without that condition, so
+# that shift-mode hold behind the root gates is repaired before routing.
+proc icg_view {library} {
+    if {![string match *_SEQ_* [file tail $library]]} {
+        return $library
+    }
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {(timing_type : combinational_(?:rise|fall);\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+        $text {\1} text]
+    if {$count == 0} {
+        error "icg_view: no conditioned clock gate arc in $library"
+    }
+    set folder $::build/liberty
+    file mkdir $folder
+    set copy $folder/[file tail $library]
+    set temporary $copy.[pid]
+    set handle [open $temporary w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $temporary $copy
+    return $copy
+}
+
+set slow_libraries [lmap library $slow_libraries {icg_view $library}]
+set fast_libraries [lmap library $fast_libraries {icg_view $library}]
+
 proc read_corners {} {
     define_corners slow fast
     foreach library $::slow_libraries {
@@ -36,7 +79,7 @@ proc read_corners {} {
     foreach library $::fast_libraries {
         read_liberty -corner fast $library
     }
-    source $::platform/setRC.tcl
+    set_wire_estimates
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
@@ -86,8 +129,6 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set setup_margin 10
 set hold_margin 10
-# Shift mode has more skew between the trees than its hold repair sees before routing.
-set shift_hold_margin 20
 
 # Routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.2 M7 0.2}

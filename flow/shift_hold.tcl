@@ -19,7 +19,11 @@ report_stage 7_shift_before_repair {slow fast}
 # path that crosses between them in function mode, into a synchronizer's
 # first stage, say, is a hold path in shift mode that function-mode repair
 # never sees.
-repair_timing -hold -hold_margin $shift_hold_margin
+# With the root gates timed, a 20 ps margin asked for 7,724 buffers on run
+# r7's tree, mostly on chain links behind the gates, and 10 ps for 358. After
+# routing, r7's ECO shift round found only 36 endpoints under 10 ps, so shift
+# takes the same margin as function mode.
+repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement -max_displacement {60 60}
 optimize_mirroring
