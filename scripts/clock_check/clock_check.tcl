@@ -38,7 +38,8 @@ if {![info exists ::env(CORNER)]} {
     set seconds 1800
     foreach corner {slow typical fast} {
         set ::env(CORNER) $corner
-        set log $scratch/clock_check_$corner.log
+        # Logs are named by database, so a bad input's run keeps the final database's logs
+        set log $scratch/clock_check_[file rootname [file tail $::env(DATABASE)]]_$corner.log
         set status [catch {exec timeout $seconds openroad -no_init -no_splash -exit -threads 3 \
             -log $log [info script] >@stdout 2>@stderr} message options]
         set last ""
