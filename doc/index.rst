@@ -10,3 +10,4 @@ ASIC, built in ASAP7 for 1.0 GHz.
    specification
    interface
    design_review
+   integration

@@ -1,0 +1,1226 @@
+Integration notes
+=================
+
+The acquisition ASIC carries two copies of Edenton-TRG, one for each channel
+pair. Each copy is one flat hard block with its clock trees, power grid and
+scan chains inside, and the chip reaches it only through its pins. The block
+is signed off alone in both modes, ``func`` and ``shift``, at SS, TT and FF,
+and the port budgets below are what the chip has to meet at those pins.
+
+The figures come from run r7, the last ``make signoff`` run, which gave
+SIGNOFF PASS. Each table names the run and the tool behind its figures, so
+that a later run can replace them table by table. Limits are the
+specification's (:doc:`specification`, Targets), and the ports and registers
+are specified in :doc:`interface`.
+
+
+Outline
+-------
+
+The outline was fixed at RTL freeze. Channel 0 fills the south half and
+channel 1 the north half, each with its eight SRAM macros along its outer
+edge, and the clock root and the AHB slave sit on the horizontal midline (y =
+93.825 um).
+
+.. list-table:: Outline (run r7)
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Figure
+     - Value
+     - Source
+   * - die
+     - 225.180 x 187.650 um (42,255.0 um²)
+     - sign-off
+   * - core
+     - 222.588 x 185.490 um (41,287.8 um²)
+     - sign-off
+   * - core inset from the die edge
+     - 1.296 um west and east, 1.080 um south and north
+     - ``flow/settings.tcl``
+   * - aspect ratio, starting utilization
+     - 1.200:1, 51.94%
+     - ``make check_floorplan`` in CI at commit d662227, with the
+       placement inputs of run r7
+
+The abstract LEF blocks all layers from M1 to M9 over the outline, apart from
+a strip 0.373 um high along the south edge. The chip therefore routes no wire
+across the block.
+
+
+Signal pins
+-----------
+
+Signal pins sit on three edges: on M4 along the west and east edges and on M5
+along the north edge. The south edge has none. Each pin is 0.084 um deep and
+0.024 um wide, touches the die edge, and has its centre on a track of its
+layer, 0.012 um plus a multiple of 0.048 um from the south edge (M4) or the
+west edge (M5). Neighbouring pins are at least 0.096 um apart.
+
+Channel 0's ports use the south part of the west and east edges and channel
+1's the north part. The clock and reset of each side edge sit at the midline,
+level with the clock root. The AHB ports use the middle half of the north
+edge, and the scan ports may use any part of it. Within these regions the
+flow's pin placer chose the positions, and no bus is in bit order. The second
+table gives the order.
+
+.. list-table:: Signal pins (run r7, ``results/final.def``). Centres in um,
+   y from the south edge on the west and east edges, x from the west edge on
+   the north edge
+   :header-rows: 1
+   :widths: 30 8 8 10 10 34
+
+   * - Ports
+     - Edge
+     - Layer
+     - From
+     - To
+     - Note
+   * - ``adc0_data[63:0]``
+     - west
+     - M4
+     - 83.772
+     - 89.820
+     -
+   * - ``clk_smp``
+     - west
+     - M4
+     - 93.756
+     -
+     -
+   * - ``smp_rst_n``
+     - west
+     - M4
+     - 93.852
+     -
+     -
+   * - ``adc1_data[63:0]``
+     - west
+     - M4
+     - 97.884
+     - 103.932
+     -
+   * - ``trig0_valid``
+     - east
+     - M4
+     - 71.292
+     -
+     -
+   * - ``trig0_stamp[63:0]``
+     - east
+     - M4
+     - 71.388
+     - 77.436
+     -
+   * - ``rec0_valid``
+     - east
+     - M4
+     - 77.532
+     -
+     -
+   * - ``rec0_ready``
+     - east
+     - M4
+     - 77.628
+     -
+     -
+   * - ``rec0_data[127:0]``
+     - east
+     - M4
+     - 71.196
+     - 89.820
+     - bit 123 at 71.196, the others from 77.724
+   * - ``acq_rst_n``
+     - east
+     - M4
+     - 93.756
+     -
+     -
+   * - ``clk_acq``
+     - east
+     - M4
+     - 93.852
+     -
+     -
+   * - ``trig1_stamp[63:0]``
+     - east
+     - M4
+     - 97.884
+     - 116.220
+     - mixed with ``rec1_data``
+   * - ``trig1_valid``
+     - east
+     - M4
+     - 99.420
+     -
+     -
+   * - ``rec1_ready``
+     - east
+     - M4
+     - 105.948
+     -
+     -
+   * - ``rec1_valid``
+     - east
+     - M4
+     - 111.228
+     -
+     -
+   * - ``rec1_data[127:0]``
+     - east
+     - M4
+     - 98.364
+     - 116.508
+     - mixed with ``trig1_stamp``
+   * - ``haddr[15:0]``
+     - north
+     - M5
+     - 111.324
+     - 121.788
+     - in three groups: 4 bits from 111.324, 11 bits from 113.532 and
+       bit 0 at 121.788
+   * - ``scan_clk``
+     - north
+     - M5
+     - 111.708
+     -
+     -
+   * - ``scan_out[15:0]``
+     - north
+     - M5
+     - 111.804
+     - 113.436
+     - two groups of eight, with ``scan_en`` and ``scan_mode`` between
+   * - ``scan_en``
+     - north
+     - M5
+     - 112.572
+     -
+     -
+   * - ``scan_mode``
+     - north
+     - M5
+     - 112.668
+     -
+     -
+   * - ``hclk``
+     - north
+     - M5
+     - 114.588
+     -
+     -
+   * - ``hrdata[31:0]``
+     - north
+     - M5
+     - 114.684
+     - 117.660
+     -
+   * - ``hready``
+     - north
+     - M5
+     - 117.756
+     -
+     -
+   * - ``hreadyout``
+     - north
+     - M5
+     - 117.852
+     -
+     -
+   * - ``hresetn``
+     - north
+     - M5
+     - 117.948
+     -
+     -
+   * - ``hresp``
+     - north
+     - M5
+     - 118.044
+     -
+     -
+   * - ``hsel``
+     - north
+     - M5
+     - 118.140
+     -
+     -
+   * - ``hsize[2:0]``
+     - north
+     - M5
+     - 118.236
+     - 118.428
+     -
+   * - ``htrans[1:0]``
+     - north
+     - M5
+     - 118.524
+     - 168.060
+     - ``htrans[1]`` at 118.524, ``htrans[0]`` at 168.060
+   * - ``hwdata[31:0]``
+     - north
+     - M5
+     - 118.620
+     - 121.596
+     -
+   * - ``hwrite``
+     - north
+     - M5
+     - 121.692
+     -
+     -
+   * - ``hprot[3:0]``
+     - north
+     - M5
+     - 168.156
+     - 168.444
+     - read by no logic
+   * - ``hmastlock``
+     - north
+     - M5
+     - 168.540
+     -
+     - read by no logic
+   * - ``hburst[2:0]``
+     - north
+     - M5
+     - 168.636
+     - 168.828
+     - read by no logic
+   * - ``scan_in[15:0]``
+     - north
+     - M5
+     - 222.972
+     - 224.412
+     -
+
+The slave serves each beat as a single transfer. ``hburst``, ``hprot``,
+``hmastlock`` and ``htrans[0]`` therefore reach no logic, and the pin placer
+put them at the east end of the AHB region.
+
+.. list-table:: Bit order along the edge (run r7), from south to north on the
+   west and east edges and from west to east on the north edge
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bus
+     - Bits in order
+   * - ``adc0_data[63:0]``
+     - 0 34 57 32 25 8 55 31 27 23 19 15 11 7 61 58 54 50 47 44 41 39 36
+       33 30 28 56 22 1 17 14 46 9 40 63 35 5 2 37 24 52 3 49 13 45 43 62
+       20 38 53 18 59 4 29 12 6 60 21 26 51 16 48 10 42
+   * - ``adc1_data[63:0]``
+     - 32 31 30 2 29 28 27 26 25 24 23 22 21 20 1 19 18 17 16 15 14 13 12
+       11 10 0 34 35 36 37 38 39 3 40 41 42 43 44 45 46 47 48 49 4 50 51
+       52 53 54 55 56 57 58 59 5 60 61 62 63 6 7 8 9 33
+   * - ``trig0_stamp[63:0]``
+     - 9 8 7 6 63 62 61 60 5 59 58 57 56 55 54 53 52 51 50 4 49 48 47 46
+       45 44 43 42 41 40 3 39 38 37 36 35 34 33 32 31 30 2 29 28 27 26 25
+       24 23 22 21 20 1 19 18 17 16 15 14 13 12 11 10 0
+   * - ``rec0_data[127:0]``
+     - 123 9 99 98 97 96 95 94 93 92 91 90 8 89 88 87 86 85 84 83 82 81
+       80 7 79 78 77 76 75 74 73 72 71 70 6 69 68 67 66 65 64 63 62 61 60
+       5 59 58 57 56 55 54 53 52 51 50 4 49 48 47 46 45 44 43 42 41 40 3
+       39 38 37 36 35 34 33 32 31 30 2 29 28 27 26 25 24 23 22 21 20 1 19
+       18 17 16 15 14 13 12 127 126 125 124 0 100 101 102 103 104 105 106
+       107 108 109 10 110 111 112 113 114 115 116 117 118 119 11 120 121
+       122
+   * - ``trig1_stamp[63:0]``
+     - 6 4 46 42 31 26 37 55 40 60 22 28 13 35 11 62 2 48 57 8 51 10 14
+       18 21 25 0 43 47 50 39 58 44 61 7 54 17 29 19 36 53 16 1 23 27 24
+       34 38 12 45 49 52 30 5 59 9 3 63 15 32 41 56 33 20
+   * - ``rec1_data[127:0]``
+     - 51 93 73 84 119 112 104 2 57 79 25 14 115 68 36 123 101 41 126 47
+       30 95 107 54 46 62 38 65 69 70 5 27 76 7 81 85 52 90 92 105 110 9
+       116 19 127 17 22 8 74 33 108 87 44 13 4 60 66 71 82 88 100 103 97
+       109 114 11 122 125 20 23 26 21 34 37 3 42 29 48 50 111 56 59 61 64
+       67 6 72 75 78 80 45 86 89 91 94 96 98 106 10 117 120 124 12 18 24
+       28 16 15 39 43 49 53 83 99 113 121 1 32 31 55 63 77 102 35 58 40
+       118 0
+   * - ``haddr[15:0]``
+     - 9 5 1 12 10 11 13 14 15 2 3 4 6 7 8 0
+   * - ``hwdata[31:0]``
+     - 0 10 11 12 13 14 15 16 17 18 19 1 20 21 22 23 24 25 26 27 28 29 2
+       30 31 3 4 5 6 7 8 9
+   * - ``hrdata[31:0]``
+     - 0 10 11 12 13 14 15 16 17 18 19 1 20 21 22 23 24 25 26 27 28 29 2
+       30 31 3 4 5 6 7 8 9
+   * - ``hsize[2:0]``
+     - 0 1 2
+   * - ``htrans[1:0]``
+     - 1 0
+   * - ``hprot[3:0]``
+     - 3 2 1 0
+   * - ``hburst[2:0]``
+     - 2 1 0
+   * - ``scan_in[15:0]``
+     - 9 8 7 6 5 4 3 2 1 15 14 13 12 11 10 0
+   * - ``scan_out[15:0]``
+     - 8 9 15 0 4 3 11 10 12 6 5 13 14 1 2 7
+
+
+Power
+-----
+
+The block has one supply, ``VDD``, and its ground, ``VSS``. Both come in on M9
+only, as 21 straps each that run the height of the core. M9 runs north to
+south in ASAP7, and the chip's M9 straps, running the same way, can land on
+the pins directly.
+
+.. list-table:: Supply pins (run r7, abstract LEF). x in um from the west
+   edge, k = 0 to 20
+   :header-rows: 1
+   :widths: 10 10 10 40 30
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Strap centres, x
+     - Strap length, y
+   * - ``VSS``
+     - M9
+     - 1.6
+     - 3.296 + 10.8 k
+     - 1.071 to 186.579
+   * - ``VDD``
+     - M9
+     - 1.6
+     - 5.696 + 10.8 k
+     - 1.071 to 186.579
+
+Under the pins the grid steps down to the rails of the rows. Each strap layer
+carries ``VDD`` and ``VSS`` in pairs, with the gap between the two straps of a
+pair given below. The macros have their supply pins on M4, and the M5 straps
+over the macros stand closer than over the rows to give each macro pin a via
+every 2.16 um.
+
+.. list-table:: Power grid (``flow/pdn.tcl``, ``flow/settings.tcl``), in um
+   :header-rows: 1
+   :widths: 10 14 26 12 12 26
+
+   * - Layer
+     - Direction
+     - Over
+     - Width
+     - Gap
+     - Pitch of each net
+   * - M1, M2
+     - horizontal
+     - rails along the rows
+     - 0.018
+     -
+     - 0.54
+   * - M5
+     - vertical
+     - rows
+     - 0.120
+     - 0.072
+     - 5.4
+   * - M5
+     - vertical
+     - macros
+     - 0.120
+     - 0.072
+     - 2.16
+   * - M6
+     - horizontal
+     - rows and macros
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - vertical
+     - core
+     - 0.544
+     - 0.256
+     - 10.8
+   * - M8
+     - horizontal
+     - core
+     - 1.6
+     - 0.8
+     - 10.8
+   * - M9
+     - vertical
+     - core, the supply pins
+     - 1.6
+     - 0.8
+     - 10.8
+
+Sign-off finds the static drop with the supply held ideal at the M9 pins and
+the block drawing its average power on the testbench workload at TT. The
+specification allows 2.5% per rail. In the chip that limit is shared between
+the levels, since the chip grid's drop up to these pins adds to the block's
+own. The last column gives what is left for the chip grid at the block's pins
+if the 2.5% is to hold from the chip's supply to the cells of the block, at
+the same power. What the chip grid actually drops there depends on both copies
+and their neighbours, and is found at chip level.
+
+.. list-table:: Conditions of the static IR drop analysis (run r7, sign-off)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Value
+   * - supply at the pins
+     - 0.7 V, ideal at each of the 21 pins of each net
+   * - power
+     - 123.0 mW on the workload at TT, 88.6 mW of it in the 16 macros
+
+.. list-table:: Static IR drop (run r7, sign-off)
+   :header-rows: 1
+   :widths: 10 22 34 14 20
+
+   * - Rail
+     - Worst drop
+     - At (x, y in um)
+     - Share of the 2.5%
+     - Left for the chip grid
+   * - ``VDD``
+     - 8.39 mV, 1.20%
+     - ``u_ch0.u_record_fifo.u_low.u_macro`` (200.47, 18.00)
+     - 48%
+     - 9.11 mV, 1.30%
+   * - ``VSS``
+     - 7.98 mV, 1.14%
+     - ``u_ch1.u_record_fifo.u_low.u_macro`` (200.47, 170.04)
+     - 46%
+     - 9.52 mV, 1.36%
+
+
+Clocks
+------
+
+Each functional clock has one pin and one tree. ``clk_smp`` enters at the west
+end of the midline and runs on a trunk to the root at the die centre, where
+its scan mux, the six root clock gates and the always-on branch sit. All
+``clk_smp`` sinks lie behind that one pin. ``clk_acq`` enters at the east end
+of the midline and ``hclk`` on the north edge. In shift mode ``scan_mode``
+selects ``scan_clk`` at each of the three root muxes, and ``scan_clk`` then
+reaches all flops.
+
+The insertion below is the arrival of the active edge at each register clock
+pin, measured from the clock pin, as the SDC times it (late arrival with its
+derates), on the final database with its extracted parasitics. The mean is
+taken over the flops without a scheduled offset. The specification holds each
+``clk_smp`` register, SRAM clock pins included, to 350 ps at all corners,
+because the chip balances this block with the other acquisition blocks, and
+these figures are the ones to balance on.
+
+.. list-table:: Clock pins and insertion in ps, least / mean / latest
+   (run r7, ``make clock_check``)
+   :header-rows: 1
+   :widths: 12 16 8 20 15 15 14
+
+   * - Clock
+     - Pin
+     - Period
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk_smp``
+     - west, M4, y 93.756
+     - 1.0 ns
+     - 10,688 flops and 16 SRAM clock pins
+     - 225.6 / 247.1 / 295.6
+     - 172.2 / 190.5 / 232.5
+     - 144.1 / 160.8 / 199.4
+   * - ``clk_smp`` without the SDC's derates
+     -
+     -
+     - the same
+     - mean 235.3, latest 281.5
+     - mean 181.4, latest 221.4
+     - mean 153.1, latest 189.9
+   * - ``clk_acq``
+     - east, M4, y 93.852
+     - 2.5 ns
+     - 362 flops and 4 SRAM read clock pins
+     - 188.6 / 211.2 / 237.8
+     - 145.1 / 166.4 / 191.8
+     - 122.1 / 142.6 / 167.4
+   * - ``hclk``
+     - north, M5, x 114.588
+     - 5.0 ns
+     - 139 flops
+     - 185.4 / 190.3 / 194.5
+     - 134.6 / 139.4 / 143.5
+     - 107.4 / 112.4 / 116.7
+   * - ``scan_clk``
+     - north, M5, x 111.708
+     - 10 ns
+     - all flops, in shift mode
+     - not measured
+     - not measured
+     - not measured
+
+The ``clk_acq`` figures cover its flops. Its SRAM read clock pins are
+scheduled and lie inside that range (see the schedule below). For ``scan_clk``
+only the mean arrival is known, from sign-off (see `Port budgets`_).
+
+.. list-table:: Skew among unscheduled flops in ps, limit 80 (run r7,
+   ``make clock_check``)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk_smp``
+     - 70.0
+     - 60.3
+     - 55.3
+   * - ``clk_acq``
+     - 49.3
+     - 46.7
+     - 45.3
+   * - ``hclk``
+     - 9.1
+     - 8.9
+     - 9.3
+
+Skew schedule
+~~~~~~~~~~~~~
+
+``flow/skew_schedule`` names the sinks that the clock tree stage moves off
+their leaf. An entry moves its sinks up their branch by the given number of
+levels above the leaf of their nearest registers. Every scheduled sink is an
+SRAM clock pin. The LMS update and the descrambler hypotheses were planned
+with offsets but met timing without one. They stay listed at zero, and their
+registers count as unscheduled. An offset is the arrival at the sink against
+the mean of its clock's unscheduled flops at the same corner, negative when
+early. The limit is 100 ps.
+
+.. list-table:: Scheduled offsets in ps (run r7, ``make clock_check``)
+   :header-rows: 1
+   :widths: 22 9 7 7 11 11 11 22
+
+   * - Sinks
+     - Clock
+     - Count
+     - Levels
+     - SS
+     - TT
+     - FF
+     - Path and reason
+   * - ``u_ch*.u_pattern_table.u_macro``
+     - ``clk_smp``
+     - 2
+     - 1
+     - -10.9 to -5.6
+     - -6.3 to -1.6
+     - -3.8 to +1.0
+     - pattern table read into the 16 compares (risk path)
+   * - ``u_ch*.u_coef_table.u_macro``
+     - ``clk_smp``
+     - 2
+     - 1
+     - -11.1 to +1.8
+     - -7.7 to +7.0
+     - -6.0 to +10.1
+     - coefficient read into the interpolator (risk path)
+   * - ``u_ch*.u_history.*.u_macro``
+     - ``clk_smp``
+     - 8
+     - 1
+     - -16.9 to +8.4
+     - -13.0 to +10.7
+     - -11.0 to +12.5
+     - history bank inputs, for the macros' 50 ps input hold at FF
+   * - ``u_ch*.u_record_fifo.*.u_macro``, write side
+     - ``clk_smp``
+     - 4
+     - 1
+     - +1.5 to +16.8
+     - +4.4 to +19.4
+     - +6.3 to +21.1
+     - record FIFO write side, for the 50 ps input hold at FF
+   * - ``u_ch*.u_record_fifo.*.u_macro``, read side
+     - ``clk_acq``
+     - 4
+     - 1
+     - -14.4 to -3.3
+     - -6.7 to +5.0
+     - -2.3 to +9.9
+     - record FIFO read side, for the 50 ps input hold at FF
+   * - ``u_ch*.u_ffe.weight*``
+     - ``clk_smp``
+     - 256
+     - 0
+     - 0
+     - 0
+     - 0
+     - LMS update (risk path), met without an offset
+   * - ``u_ch*.u_descrambler.*``
+     - ``clk_smp``
+     - 846
+     - 0
+     - 0
+     - 0
+     - 0
+     - descrambler hypotheses (risk path), met without an offset
+
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers of
+the port's clock, at each corner. Sign-off takes that mean over all registers
+of the clock, midway between their early and late arrival, with SRAM clock
+pins and clock gates left out, and the SDCs use the register nearest it as the
+reference pin. It is therefore a little earlier than the clock check's mean
+above, which is the late arrival.
+
+An input delay of *d* means that data launched by a clock edge may reach the
+pin as late as *d* after that edge reaches the mean. The minimum delays are
+all 0, which means that new data must not reach an input pin before the edge
+reaches the mean. An output delay of *d* leaves *d* for the path outside the
+block before the next edge reaches the mean. For example, ADC data launched by
+a ``clk_smp`` edge must reach the ``adc`` pins within the ``clk_smp`` mean
+below plus 400 ps after that edge reaches the block's ``clk_smp`` pin.
+
+Sign-off also holds the registers on port paths close to the mean. The last
+column gives the one farthest from it.
+
+.. list-table:: Mean clock arrival at the registers in ps (run r7, sign-off)
+   :header-rows: 1
+   :widths: 12 10 10 10 10 30 18
+
+   * - Clock
+     - Mode
+     - SS
+     - TT
+     - FF
+     - Farthest port register from the mean, SS / TT / FF
+     - Sign-off limit
+   * - ``clk_smp``
+     - func
+     - 227.8
+     - 176.2
+     - 149.2
+     - 35.6 / 29.6 / 26.6 (272 port registers)
+     - 50
+   * - ``clk_acq``
+     - func
+     - 196.4
+     - 155.1
+     - 133.0
+     - 21.2 / 20.0 / 19.3 (279)
+     - 125
+   * - ``hclk``
+     - func
+     - 176.6
+     - 129.4
+     - 104.5
+     - 4.3 / 4.2 / 4.4 (98)
+     - 250
+   * - ``scan_clk``
+     - shift
+     - 269.3
+     - 200.9
+     - 164.1
+     - 96.0 / 75.9 / 65.6 (676)
+     - 500
+
+In both modes the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs
+carry 10 fF, the trigger outputs 20 fF. The Liberty views of the block are
+written with the drive taken off the inputs, and the chip's drivers are timed
+in their place. Uncertainties and derates are the specification's.
+
+.. list-table:: Functional mode (``constraints/func.sdc``), delays in ps
+   :header-rows: 1
+   :widths: 34 10 8 14 14 20
+
+   * - Ports
+     - Clock
+     - Edge
+     - Input, max / min
+     - Output, max / min
+     - Note
+   * - ``adc0_data``, ``adc1_data``
+     - ``clk_smp``
+     - west
+     - 400 / 0
+     -
+     -
+   * - ``trig0_valid``, ``trig0_stamp``, ``trig1_valid``, ``trig1_stamp``
+     - ``clk_smp``
+     - east
+     -
+     - 550 / 0
+     - 20 fF load
+   * - ``rec0_ready``, ``rec1_ready``
+     - ``clk_acq``
+     - east
+     - 1000 / 0
+     -
+     -
+   * - ``rec0_data``, ``rec0_valid``, ``rec1_data``, ``rec1_valid``
+     - ``clk_acq``
+     - east
+     -
+     - 1000 / 0
+     -
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hburst``, ``hprot``, ``hmastlock``, ``hready``, ``hwdata``
+     - ``hclk``
+     - north
+     - 2500 / 0
+     -
+     - ``hresetn`` is released synchronously by the fabric
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - north
+     -
+     - 2500 / 0
+     -
+   * - ``scan_in[13:0]``
+     - ``clk_smp``
+     - north
+     - 500 / 0
+     -
+     - see below
+   * - ``scan_in[14]``
+     - ``hclk``
+     - north
+     - 500 / 0
+     -
+     - see below
+   * - ``scan_in[15]``
+     - ``clk_acq``
+     - north
+     - 500 / 0
+     -
+     - see below
+   * - ``scan_out[15:0]``
+     -
+     - north
+     -
+     - not timed
+     - false path in this mode
+   * - ``smp_rst_n``, ``acq_rst_n``
+     -
+     - west, east
+     - at most 1000 to the reset synchronizers
+     -
+     - no hold requirement
+   * - ``scan_mode``, ``scan_en``
+     -
+     - north
+     - held at 0
+     -
+     - case analysis
+
+The kit's scan flops time their scan input whatever ``scan_en`` holds, so
+``scan_in`` reaches the first flop of each chain in functional mode too and is
+timed there on its chain's clock. The chip must therefore drive ``scan_in``
+from a defined source in functional mode as well.
+
+.. list-table:: Scan shift mode (``constraints/shift.sdc``), delays in ps
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Input, max / min
+     - Output, max / min
+     - Note
+   * - all inputs but ``scan_clk``, the functional clock pins included
+     - ``scan_clk``
+     - 5000 / 0
+     -
+     -
+   * - all outputs
+     - ``scan_clk``
+     -
+     - 5000 / 0
+     -
+   * - ``scan_mode``, ``scan_en``
+     -
+     - held at 1
+     -
+     - case analysis
+
+
+Resets
+------
+
+Each clock domain has an active-low reset pin. A reset is asserted
+asynchronously, but only in its synchronizers (three stages into ``clk_smp``,
+two into ``clk_acq`` and ``hclk``), and reaches the rest of its domain as a
+synchronous reset through a registered tree. Each reset is also synchronized
+into each domain that shares a handshake or FIFO with it, and those
+synchronizers are set asynchronously. The chip may therefore assert any reset
+alone and at any time, and even a short pulse is seen in all domains. No port
+takes a transfer while the logic behind it is in reset. The register-level
+outcome of each case is in :doc:`interface` (Resets and a stopped clock).
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Reset
+     - Pin
+     - What it does alone
+     - What goes on
+   * - ``smp_rst_n``
+     - west, M4, y 93.852
+     - Stops both channels. Their registers return to their reset values,
+       the pipelines, PCS, match logic and history are cleared, the time
+       stamp counter restarts from zero and both record FIFOs are emptied.
+       A record already started on the stream is finished with zero words
+       and an end word of status 3. Channel accesses get ERROR at once until
+       the ``hclk`` side has seen the reset end and the handshake clear has
+       come back.
+     - The AHB slave and its global registers. The ``clk_acq`` side
+       finishes the record on the stream.
+   * - ``acq_rst_n``
+     - east, M4, y 93.756
+     - Drops the records held in both FIFOs and clears both pointers.
+       ``rec_valid`` stays low until the flush has ended, and the stream
+       restarts with the next record header.
+     - Both channels keep decoding, triggering and counting, and AHB is
+       served as before.
+   * - ``hresetn``
+     - north, M5, x 117.948
+     - Ends any handshake in flight and clears both of its toggles. A write
+       that had already reached ``clk_smp`` may or may not take effect. An
+       access in the first cycle after the release is captured, waits while
+       the handshakes are cleared and is then served normally.
+     - Channels, triggers and records, with their registers.
+
+No reset clears an SRAM. Software loads the coefficient and pattern tables
+after power-up.
+
+
+Scan
+----
+
+The block has 16 scan chains of ``SDFHx*`` flops, each stitched by placement
+within one clock domain. Each flop's ``QN`` drives the next flop's ``SI``, so
+the data inverts at each flop, and a chain of odd length gives its
+``scan_out`` inverted against its ``scan_in``. A lockup latch
+(``DLLx1_ASAP7_75t_L``), clocked by the launching branch, sits wherever a
+chain passes from one root branch of ``clk_smp`` to another. The reset
+synchronizers and the lockup latches are not scan cells. In shift mode
+``scan_clk`` drives all chains through the root muxes, the root clock gates
+are held open and the SRAM enables are held off, and shifting neither reads
+nor writes a macro.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 18 12 12 22 36
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock at the roots
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_smp``, ``clk_acq``, ``hclk``
+     - ``constraints/func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - ``constraints/shift.sdc``
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk``
+     - none. The block has no capture constraints, and this state is not
+       signed off.
+
+The chain figures below were traced in the final netlist of run r7, from each
+``scan_in`` through buffers and lockup latches to its ``scan_out``, and they
+agree with the report of the stitch stage (``flow/scan_stitch.tcl``). The scan
+shift check of run r7 shifted a pattern through each chain of that netlist and
+measured each length and polarity as listed.
+
+.. list-table:: Scan chains (run r7, final netlist)
+   :header-rows: 1
+   :widths: 8 12 8 10 12 50
+
+   * - Chain
+     - Domain
+     - Flops
+     - Lockup latches
+     - ``scan_out``
+     - Starts in, ends in
+   * - 0
+     - ``clk_smp``
+     - 763
+     - 1
+     - inverted
+     - ``u_ch0.u_regs``, ``u_ch0.u_regs``
+   * - 1
+     - ``clk_smp``
+     - 763
+     - 0
+     - inverted
+     - ``u_ch0.u_regs``, ``u_ch0.u_history``
+   * - 2
+     - ``clk_smp``
+     - 763
+     - 0
+     - inverted
+     - ``u_ch0.u_history``, ``u_ch0.u_history``
+   * - 3
+     - ``clk_smp``
+     - 763
+     - 1
+     - inverted
+     - ``u_ch0.u_history``, ``u_ch0.u_ffe``
+   * - 4
+     - ``clk_smp``
+     - 763
+     - 0
+     - inverted
+     - ``u_ch0.u_ffe``, ``u_ch0.u_descrambler``
+   * - 5
+     - ``clk_smp``
+     - 763
+     - 0
+     - inverted
+     - ``u_ch0.u_descrambler``, ``u_ch0.u_pcs_80b81b``
+   * - 6
+     - ``clk_smp``
+     - 763
+     - 1
+     - inverted
+     - ``u_ch0.u_pcs_80b81b``, ``u_ch0.u_control``
+   * - 7
+     - ``clk_smp``
+     - 763
+     - 1
+     - inverted
+     - ``u_ch0.u_control``, ``u_ch1.u_ffe``
+   * - 8
+     - ``clk_smp``
+     - 762
+     - 0
+     - true
+     - ``u_ch1.u_ffe``, ``u_ch1.u_ffe``
+   * - 9
+     - ``clk_smp``
+     - 762
+     - 0
+     - true
+     - ``u_ch1.u_ffe``, ``u_ch1.u_ffe``
+   * - 10
+     - ``clk_smp``
+     - 762
+     - 1
+     - true
+     - ``u_ch1.u_ffe``, ``u_ch1.u_record_builder``
+   * - 11
+     - ``clk_smp``
+     - 762
+     - 0
+     - true
+     - ``u_ch1.u_record_builder``, ``u_ch1.u_record_builder``
+   * - 12
+     - ``clk_smp``
+     - 762
+     - 0
+     - true
+     - ``u_ch1.u_record_builder``, ``u_ch1.u_record_fifo``
+   * - 13
+     - ``clk_smp``
+     - 762
+     - 1
+     - true
+     - ``u_ch1.u_record_fifo``, ``u_ch1.u_regs``
+   * - 14
+     - ``hclk``
+     - 133
+     - 0
+     - inverted
+     - ``u_ahb``, ``u_ahb``
+   * - 15
+     - ``clk_acq``
+     - 360
+     - 0
+     - true
+     - ``u_ch0.u_record_fifo``, ``u_ch1.u_acq_tree``
+   * - all
+     -
+     - 11,169
+     - 6
+     -
+     -
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chip's test
+controller must allow for the inverted chains and for the longest chain, 763
+flops, when it loads and unloads a pattern.
+
+
+Orientation
+-----------
+
+Both copies may be placed at R0 or mirrored about the horizontal axis (MX).
+Mirroring about the vertical axis (MY) and turning by 180 degrees (R180) are
+legal for the kit, but they put the ADC pins on the east edge. No rotation by
+90 degrees is allowed.
+
+Mirroring about either axis keeps the rows horizontal and each layer in its
+preferred direction, and it changes no wire length inside the block. The
+timing, power and IR figures on this page therefore hold for a mirrored copy.
+A rotation by 90 degrees would turn the standard-cell rows vertical, and the
+kit's cells are drawn for horizontal rows only. It would also run the M4 pins
+and the M9 supply straps across their layers' preferred directions, and the
+chip's M9 straps would then cross the supply pins instead of landing on them.
+
+The edges carry meaning. The ADC interface is adjacent to the west edge, which
+is why the samples have a 400 ps input budget, and the trigger system is
+across the die from the east edge, which is why the triggers have 550 ps. MX
+keeps both edges where they are, keeps ``clk_smp`` at the west end of the
+midline and the clock root at the centre, and moves the AHB and scan pins to
+the south edge, with channel 0 in the north half. MY and R180 put the ADC pins
+on the east and the trigger and record pins on the west. They suit only a copy
+whose ADC interface lies east of it.
+
+The M9 pins end 1.071 um from both the south and the north edge, and an MX
+copy presents them at the same x positions as an R0 copy. Under MY each pair
+swaps its order and moves by 0.188 um, and the chip's straps must follow. The
+signal pins stay on a 0.048 um grid in all orientations, but their offset from
+the placed outline changes as the table shows, and the block's origin is
+chosen so that they fall on the chip's tracks.
+
+.. list-table:: Orientations (run r7 outline and pins). Positions in um from
+   the placed outline's west or south edge, k = 0 to 20, n whole
+   :header-rows: 1
+   :widths: 14 16 14 10 22 24
+
+   * - Orientation
+     - Allowed
+     - ADC, trigger and record edges
+     - AHB and scan edge
+     - M9 strap centres, x
+     - Signal pin centres
+   * - R0
+     - yes
+     - west, east
+     - north
+     - ``VSS`` 3.296 + 10.8 k, ``VDD`` 5.696 + 10.8 k
+     - M4 y = 0.012 + 0.048 n, M5 x = 0.012 + 0.048 n
+   * - MX
+     - yes
+     - west, east
+     - south
+     - as R0
+     - M4 y = 0.006 + 0.048 n, M5 as R0
+   * - MY
+     - only with the ADC interface east of the block
+     - east, west
+     - north
+     - ``VDD`` 3.484 + 10.8 k, ``VSS`` 5.884 + 10.8 k
+     - M4 as R0, M5 x = 0.048 n
+   * - R180
+     - as MY
+     - east, west
+     - south
+     - as MY
+     - M4 y = 0.006 + 0.048 n, M5 x = 0.048 n
+   * - R90, R270, MXR90, MYR90
+     - no
+     -
+     -
+     -
+     -
+
+
+Estimates from typical-only SRAM views
+--------------------------------------
+
+The three SRAM macros have only a typical Liberty view, which all corners read
+with 10% derates in place of 5%. Any figure that passes through a macro's
+timing or power is therefore an estimate until views at SS and FF replace it.
+The worst functional setup path at SS runs between two registers of the record
+builder and passes through no macro, and the idle power check counts standard
+cells only.
+
+.. list-table:: Figures that rest on the SRAM views (run r7)
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Figure
+     - Value
+     - Source
+   * - functional hold at FF, worst of the block
+     - +10.0 ps at a write data pin of ``u_ch0.u_record_fifo.u_low.u_macro``
+     - sign-off
+   * - ``clk_acq`` hold at FF
+     - +11.1 ps at a read address pin of
+       ``u_ch1.u_record_fifo.u_low.u_macro``
+     - sign-off
+   * - setup of the coefficient read into the interpolator at SS
+     - +69.7 ps at ``u_ch0.u_interp.row_sum[12]``
+     - the flow's timing of the final database, not sign-off
+   * - scheduled offsets of the SRAM clock pins
+     - `Skew schedule`_
+     - ``make clock_check``
+   * - power on the workload at TT
+     - 123.0 mW, of which 88.6 mW in the macros
+     - sign-off
+   * - static IR drop
+     - ``VDD`` 1.20%, ``VSS`` 1.14%, with 4.3 to 5.9 mW in each macro
+     - sign-off
+
+
+Open items
+----------
+
+These items stay open for release 1.0.
+
+.. list-table:: Open items for release 1.0
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Item
+     - Figure
+     - Cause
+   * - stamp accuracy with ``PRE_ADAPT`` set (design review RF1)
+     - lock point 171 units of 1/256 sample from the symbol time, 229 at
+       worst, against the stamp tolerance of 128 units (long model run,
+       ``python3 model/long_run.py --pre-adapt``, 3 LSB of detector bias)
+     - An adapting precursor tap lowers the detector's gain about fourfold,
+       so a small detector bias moves the lock point while the decisions
+       stay free of errors. The tolerance is stated for ``PRE_ADAPT``
+       clear, and software should keep ``PRE_ADAPT`` (``CTRL`` bit 5) clear
+       while stamps matter. The RTL does not enforce it.
+   * - nominal ``clk_smp`` tree
+     - 247.1 ps at SS against the plan's 250 ps, with the worst functional
+       setup slack at SS at the flow's 10 ps margin (run r7)
+     - The tree was shortened to meet the plan (SLVT root cells, one root
+       buffer). A change to the tree or the logic leaves little room.
+   * - size
+     - 78,226 placed cells, about 55% above the planned 50,000 (run r7)
+     - The FFE and the flop count came out far above the plan's estimates,
+       and the FFE is already at the lowest allowed tap count, 8 (run s1).
+   * - surviving mutants
+     - 25, 29, 90, 92 and 102 survive, 28 of 30 and 17 of 20 caught (run
+       r7, sign-off)
+     - No testbench run shows them. Mutant 29 leaves a record FIFO macro's
+       write enable on in test mode. The testbench holds ``scan_mode`` at 0,
+       and no simulation covers the SRAM enables in shift mode.
+   * - the flow's timing views and extraction against sign-off
+     - ECO slew repair with a 15% margin, after the flow read 312 ps where
+       sign-off read 334 to 344 ps (run r4). Worst slew 277 ps at SS and
+       288 ps at FF against 320 ps (run r7, sign-off)
+     - The kit's clock gate views put a condition on the clock arc that the
+       flow's timer drops in shift mode, and the flow's extraction reads
+       lower than sign-off's. Only the ECO stage reads views without the
+       condition, and shift-mode hold behind the root gates is first
+       repaired there.
+   * - measured offsets in the skew schedule
+     - -16.9 to +16.8 ps at SS (run r7)
+     - The tree stage reads only the sinks and levels. The offsets in the
+       schedule are a record of one run and are measured again after each.
+   * - retry of an ECO round's detailed route after DRT-1231
+     - not needed in run r7. Run r6 stopped on DRT-1231
+     - The retry has run only on a copy of run r6's database, stopped
+       before the router. No full run has exercised it.
