@@ -13,7 +13,7 @@ STAGE_ENV = BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDI
 
 .PHONY: flow synth scan floorplan pdn place check_floorplan FORCE
 .PHONY: ci ci-function ci-flow ci-scripts bench function early cases unit
-.PHONY: four_state_reset loop_latency loop_latency_netlist check_bad_inputs check_floorplan_bad picture
+.PHONY: four_state_reset loop_latency loop_latency_netlist check_bad_inputs check_floorplan_bad picture empty_area
 .PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views scan_shift idle_power
 
 flow: place
@@ -222,6 +222,10 @@ picture:
 	DB=$(PICTURE_DB) OUT=build/picture/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit scripts/layout_picture/layout_picture.tcl
 	convert build/picture/layout_full.png -resize 480x -colors 16 doc/layout.png
+
+# Empty area of the rows in the same database
+empty_area:
+	DB=$(PICTURE_DB) timeout 600 openroad -no_init -no_splash -exit scripts/layout_picture/empty_area.tcl
 
 # Own checks on a database with a clock tree (run from make signoff, not CI)
 # They name no build target as a prerequisite, so a check never rebuilds the flow.

@@ -853,6 +853,64 @@ channels carry a hard placement blockage. The macro pins sit between the M4
 tracks (24 nm off at R0, 12 nm mirrored), so the router moves each macro
 outward by less than one track pitch before detailed routing.
 
+The layout picture shows three kinds of empty area inside the core, and none
+of them is a clock root keep-out, since the plan has none:
+
+.. list-table:: Empty areas in the layout picture
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Area
+     - What it is
+     - Why it stays
+   * - West of every macro, the macro's full height
+     - The pin channel, a hard placement blockage 8 um wide (12 um at the
+       pattern table) plus the row's spare width
+     - The macro pins leave through it (design review DR10)
+   * - A 1.08 um ring round every macro
+     - The macro halo, where rows are cut
+     - It keeps cells off the macro edge and its pins
+   * - The west and east ends of the midline, and patches along the midline
+       between the two channels
+     - Low density. No blockage or region is there
+     - See below
+
+The cells fill 52% of the free rows at placement (11,272 of 21,774 um² in
+run r7), and the global placer packs them to its target density of 0.60.
+About a tenth of the row area is therefore left empty, and it opens where the
+least logic is pulled in: at the seam between the two channels, which share
+no logic, and at the ends of the midline, where only the clock and reset pins
+of the side edges and their port buffers sit. ``make empty_area`` counts it as
+the 5 um bins of free rows that cells fill to less than a tenth. A lower
+target density fills most of it, but the ``clk_acq`` tree then comes out
+unbalanced, so the target stays at 0.60. On run r7's placement inputs:
+
+.. list-table:: Target density against empty area and clock tree spread
+   :header-rows: 1
+
+   * - Target density
+     - Empty area after placement
+     - ``clk_acq`` spread after the tree stage
+     - ``clk_smp`` spread after the tree stage
+   * - 0.60 (run r7)
+     - 1,900 um² (9.0%)
+     - 52.2 ps
+     - 58.1 ps
+   * - 0.57 (trial)
+     - 1,300 um² (6.2%)
+     - 96.9 ps
+     - 54.5 ps
+   * - 0.55 (trial)
+     - 775 um² (3.7%)
+     - 151.1 ps
+     - 56.9 ps
+
+The spread is the latest less the earliest register at SS on the tree stage's
+estimate, and the skew limit is 80 ps. With the registers of ``clk_acq``
+spread wider, the tree builder hung 15 or 16 leaf buffers on one branch
+buffer (up to 97 um across at 0.55), and the latest registers, behind its
+far leaves, came 54 ps (0.57) and 89 ps (0.55) after the mean.
+
 The ports take 130 pins on the west edge, 392 on the east edge and 135 on
 the north edge. At a 48 nm M4 pitch and every second track used, the east
 pins need about 38 um of the 170 um edge.
