@@ -227,6 +227,19 @@ picture:
 empty_area:
 	DB=$(PICTURE_DB) timeout 600 openroad -no_init -no_splash -exit scripts/layout_picture/empty_area.tcl
 
+# Size by unit for the specification (not in CI)
+# The flow's synthesis runs again with every module kept, in a work folder of
+# its own (the later WORK_HOME on the command line wins), so that each cell
+# keeps its unit's name. The table is printed as reStructuredText.
+.PHONY: size_table
+SIZE_ORFS_DIR = $(abspath $(BUILD))/size
+size_table: $(BUILD)/1_synth.odb
+	mkdir -p $(SIZE_ORFS_DIR)
+	TMPDIR=/tmp $(ORFS) WORK_HOME=$(SIZE_ORFS_DIR) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+	    clean_synth synth > $(SIZE_ORFS_DIR)/synth.log 2>&1
+	@DATABASE=$(SIZE_ORFS_DIR)/results/asap7/edenton_trg/base/1_synth.odb FLAT_DATABASE=$(abspath $(BUILD))/1_synth.odb \
+	    $(OPENROAD) scripts/size_table/size_table.tcl
+
 # Own checks on a database with a clock tree (run from make signoff, not CI)
 # They name no build target as a prerequisite, so a check never rebuilds the flow.
 CHECK_DB ?= $(BUILD)/10_final.odb

@@ -11,12 +11,12 @@ Configuration is AHB-Lite on the fabric clock. The ASIC carries two copies
 of the block, one per channel pair.
 
 The block is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C). It
-has about 50,000 placed instances and 16 SRAM macros. It is one flat level,
-``edenton_trg``, with the two channels as instances ``u_ch0`` (south half)
-and ``u_ch1`` (north half) of ``trg_channel``. We keep it flat because a
-flat run to GDS takes under two hours on eight threads, and because a
-hardened channel would put a timing model on every 1 GHz interface and split
-the 350 ps insertion budget between two trees.
+has about 78,000 placed instances and 16 SRAM macros (`Size`_). It is one
+flat level, ``edenton_trg``, with the two channels as instances ``u_ch0``
+(south half) and ``u_ch1`` (north half) of ``trg_channel``. We keep it flat
+because a flat run to GDS takes about three hours on seven or eight threads,
+and because a hardened channel would put a timing model on every 1 GHz
+interface and split the 350 ps insertion budget between two trees.
 
 Each channel takes eight 8-bit samples per ``clk_smp`` cycle (8 GS/s) and
 makes at most one symbol per cycle, so a channel can follow any link up to
@@ -768,6 +768,322 @@ pattern macro has no write mask, so the first seven 32-bit words of a
 pattern entry are staged and the eighth write stores the whole entry in one
 cycle. History is written one word per
 eight bytes.
+
+
+Size
+----
+
+With the FFE at 8 taps (``FFE_TAPS`` in ``trg_pkg``), the flow's synthesis
+gives 72,970 standard cells, 11,189 of them flops, on 9,374 um² of cell area,
+beside the 16 macros. Port and tie buffers, the clock tree and the repair of
+hold and slew bring this to 78,226 placed cells in run r7, and that is the
+planned size. The plan
+started from about 50,000 placed instances, with about 20,000 cells a
+channel. The first synthesis at 12 taps gave 83,407 cells (run s1), and every
+allowed tap count (8 to 16) stays above 50,000, so the tap count is the
+lowest. The size is not moved by padding the design or by cutting function.
+
+The flow's synthesis is flat, so its cells no longer belong to a unit.
+``make size_table`` runs the same ORFS synthesis with the same settings in a
+work folder of its own, adding ``SYNTH_HIERARCHICAL=1`` and
+``SYNTH_MINIMUM_KEEP_SIZE=0`` so that every module is kept, and counts the
+cells under each unit of the top and of each channel. Cells and area count
+standard cells only, the macros are counted apart, and the six root clock
+gates are not counted as flops. Units under 50 cells (reset trees and
+synchronizers, the clock root and the few gates of each SRAM wrapper) are
+summed with their parent's own cells. A unit that comes out alike in both
+channels has one row. The two copies of a unit are synthesized as modules of
+their own, so some map differently, by up to 8% (``u_interp``).
+
+The table below was printed by ``make size_table`` from the RTL frozen at
+commit 1f35455 and the synthesis settings of commit c45c856. Its last row is
+the flow's flat synthesis of the same inputs, which has the same cell count
+as run r7's.
+
+.. list-table:: Standard cells, flops and macros by unit after synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Macros
+     - Area (um²)
+   * - ``u_ch0.u_ffe``
+     - 10,439
+     - 958
+     - 0
+     - 1,325
+   * - ``u_ch1.u_ffe``
+     - 10,543
+     - 958
+     - 0
+     - 1,325
+   * - ``u_ch0.u_history``, ``u_ch1.u_history`` (per channel)
+     - 6,815
+     - 1,156
+     - 4
+     - 833
+   * - ``u_ch0.u_regs``, ``u_ch1.u_regs`` (per channel)
+     - 4,629
+     - 744
+     - 0
+     - 560
+   * - ``u_ch0.u_interp``
+     - 3,125
+     - 100
+     - 0
+     - 377
+   * - ``u_ch1.u_interp``
+     - 3,373
+     - 100
+     - 0
+     - 403
+   * - ``u_ch0.u_record_builder``
+     - 2,786
+     - 510
+     - 0
+     - 361
+   * - ``u_ch1.u_record_builder``
+     - 2,858
+     - 510
+     - 0
+     - 369
+   * - ``u_ch0.u_descrambler``, ``u_ch1.u_descrambler`` (per channel)
+     - 1,915
+     - 423
+     - 0
+     - 257
+   * - ``u_ch0.u_frame_match``, ``u_ch1.u_frame_match`` (per channel)
+     - 1,469
+     - 355
+     - 0
+     - 211
+   * - ``u_ch0.u_loop_filter``
+     - 1,303
+     - 96
+     - 0
+     - 154
+   * - ``u_ch1.u_loop_filter``
+     - 1,247
+     - 96
+     - 0
+     - 146
+   * - ``u_ch0.u_nco``
+     - 987
+     - 170
+     - 0
+     - 131
+   * - ``u_ch1.u_nco``
+     - 962
+     - 170
+     - 0
+     - 127
+   * - ``u_ch0.u_record_fifo``
+     - 963
+     - 243
+     - 2
+     - 135
+   * - ``u_ch1.u_record_fifo``
+     - 979
+     - 243
+     - 2
+     - 136
+   * - ``u_ch0.u_pcs_80b81b``, ``u_ch1.u_pcs_80b81b`` (per channel)
+     - 933
+     - 217
+     - 0
+     - 128
+   * - ``u_ch0.u_slicer``
+     - 678
+     - 93
+     - 0
+     - 81
+   * - ``u_ch1.u_slicer``
+     - 724
+     - 93
+     - 0
+     - 86
+   * - ``u_ch0.u_capture``, ``u_ch1.u_capture`` (per channel)
+     - 441
+     - 194
+     - 0
+     - 75
+   * - ``u_ch0.u_pcs_4b3b``, ``u_ch1.u_pcs_4b3b`` (per channel)
+     - 433
+     - 93
+     - 0
+     - 57
+   * - ``u_ch0.u_fcs``, ``u_ch1.u_fcs`` (per channel)
+     - 307
+     - 52
+     - 0
+     - 44
+   * - ``u_ch0.u_mm_detector``, ``u_ch1.u_mm_detector`` (per channel)
+     - 307
+     - 29
+     - 0
+     - 38
+   * - ``u_ch0.u_control``, ``u_ch1.u_control`` (per channel)
+     - 144
+     - 32
+     - 0
+     - 19
+   * - ``u_ch0``, ``u_ch1``, own cells and 5 units under 50 cells (per channel)
+     - 593
+     - 71
+     - 2
+     - 67
+   * - ``u_ch0`` in all
+     - 38,267
+     - 5,536
+     - 8
+     - 4,851
+   * - ``u_ch1`` in all
+     - 38,672
+     - 5,536
+     - 8
+     - 4,880
+   * - ``u_ahb``
+     - 742
+     - 131
+     - 0
+     - 91
+   * - ``u_timestamp``
+     - 281
+     - 56
+     - 0
+     - 36
+   * - ``edenton_trg``, own cells and 9 units under 50 cells
+     - 78
+     - 18
+     - 0
+     - 12
+   * - block, hierarchical synthesis
+     - 78,040
+     - 11,277
+     - 16
+     - 9,870
+   * - block, flat synthesis of the flow
+     - 72,970
+     - 11,189
+     - 16
+     - 9,374
+
+The units add up to 78,040 cells, which is 5,070 (6.9%) more than the flat
+synthesis, with 88 more flops and 496 um² (5.3%) more area. Most of the extra
+cells are inverters (2,283) and small gates. We take them to be logic that
+the flat synthesis folds across unit boundaries, since the kit's flops have
+only an inverted output, but we have not traced them cell by cell. The extra
+flops hold the same value as a flop in a neighbouring unit (for example the
+delayed byte that frame match and history each keep), and the flat synthesis
+merges each pair. A unit's figure is therefore a few percent above its share
+of the flat netlist.
+
+Against the plan, a channel is almost twice its estimate. The FFE, the
+record path and the register banks account for most of the difference.
+
+.. list-table:: Cells of channel 0 against the plan
+   :header-rows: 1
+
+   * - Part
+     - Units
+     - Plan
+     - Hierarchical synthesis
+   * - FFE and LMS
+     - ``u_ffe``
+     - 5,000
+     - 10,439
+   * - interpolator
+     - ``u_interp``
+     - 1,500
+     - 3,125
+   * - descrambler hypotheses
+     - ``u_descrambler``
+     - 1,200
+     - 1,915
+   * - PCS with RS-FEC alignment
+     - ``u_pcs_4b3b``, ``u_pcs_80b81b``
+     - 5,000
+     - 1,366
+   * - frame match, FCS, history and records
+     - ``u_frame_match``, ``u_fcs``, ``u_history``, ``u_record_builder``,
+       ``u_record_fifo``
+     - 3,000
+     - 12,340
+   * - registers
+     - ``u_regs``
+     - 2,000
+     - 4,629
+   * - capture, NCO, loop, control and crossings
+     - the rest of ``u_ch0``
+     - 2,300
+     - 4,453
+   * - channel
+     - ``u_ch0``
+     - 20,000
+     - 38,267
+
+Run time of a full build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No run has yet gone from an empty build folder through ``make signoff`` on
+the present flow in one go, so the stage times below are taken from three
+runs. Run r7
+ran every stage from the clock tree on with 7 threads, while run r6 routed
+and CI ran on the same machine for part of the time. Run r6 ran the stages
+from the scan swap to the scan stitch with 8 threads. Synthesis comes from
+run r4 (8 threads, on an earlier machine), since runs r6 and r7 took a kept
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Run
+   * - synthesis
+     - 2 min 25 s
+     - r4
+   * - scan swap and floorplan
+     - 2 s
+     - r6
+   * - power grid
+     - 38 s
+     - r6
+   * - placement
+     - 7 min 23 s
+     - r6
+   * - scan stitch
+     - 18 s
+     - r6
+   * - clock tree
+     - 2 min 12 s
+     - r7
+   * - shift-mode hold
+     - 46 s
+     - r7
+   * - global route
+     - 10 min 42 s
+     - r7
+   * - detailed route
+     - 47 min 34 s
+     - r7
+   * - ECO, three rounds
+     - 95 min
+     - r7
+   * - final database, GDS and views
+     - 3 min 41 s
+     - r7
+   * - sign-off command (``-j 7``)
+     - about 20 min
+     - r7
+   * - own checks and their bad inputs
+     - about 31 min
+     - r7
+
+That is about 2 h 51 min to the GDS and the views, and about 3 h 42 min with
+sign-off and the own checks. Detailed routing and the ECO rounds, each of
+which routes again, take more than four fifths of the time to the GDS.
 
 
 Floorplan
