@@ -14,7 +14,7 @@ STAGE_ENV = BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDI
 .PHONY: flow synth scan floorplan pdn place check_floorplan FORCE
 .PHONY: ci ci-function ci-flow ci-scripts bench function early cases unit
 .PHONY: four_state_reset loop_latency loop_latency_netlist check_bad_inputs check_floorplan_bad picture empty_area
-.PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views scan_shift idle_power
+.PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views handoff scan_shift idle_power
 
 flow: place
 
@@ -288,17 +288,52 @@ check_own_bad_inputs:
 	tclsh scripts/idle_power/idle_power.tcl -edit tests/cases/idle_power_bad/open_root_gates.tcl $(IDLE_RUN) \
 	    | tail -n 1 | grep -q '^FAIL idle_power: idle [0-9.]* mW of full load [0-9.]* mW, [0-9.]*%, limit 15%$$'
 
-# Hand-off views beside the GDS, netlist and SPEF: abstract, a timing view
-# a corner, and the constraints of both modes
+# Hand-off views
+# handoff writes into build/handoff what chip integration takes: the GDS,
+# the abstract, the netlist and SPEF of the final database, and a timing view
+# and an SDC for each mode and corner, then a manifest that names the run
+# (RUN=r8) and the commit. Like the own checks, it names no build target, so
+# it never rebuilds the flow. views builds the flow to the GDS first. The
+# release takes make signoff, then make handoff on the same build.
+HANDOFF ?= $(dir $(BUILD))handoff
+HANDOFF_RESULTS = $(addprefix $(BUILD)/results/,final.gds final.v final.spef)
+
+ifneq ($(filter handoff views,$(MAKECMDGOALS)),)
+ifeq ($(RUN),)
+$(error name the run for the hand-off manifest, for example RUN=r8)
+endif
+endif
+
+handoff:
+	@test -s $(BUILD)/10_final.odb || { echo "handoff: $(BUILD)/10_final.odb is missing"; exit 1; }
+	@for file in $(HANDOFF_RESULTS); do \
+	    test -s $$file -a $$file -nt $(BUILD)/10_final.odb || { echo "handoff: $$file is missing or older than 10_final.odb"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/results/final.gds $(HANDOFF)/edenton_trg.gds
+	cp $(BUILD)/results/final.v $(HANDOFF)/edenton_trg.v
+	cp $(BUILD)/results/final.spef $(HANDOFF)/edenton_trg.spef
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        MODE=$$mode CORNER=$$corner RUN=$(RUN) HANDOFF=$(abspath $(HANDOFF)) $(STAGE_ENV) \
+	            $(OPENROAD) -log $(BUILD)/handoff_sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl || exit 1; \
+	        MODE=$$mode CORNER=$$corner HANDOFF=$(abspath $(HANDOFF)) $(STAGE_ENV) \
+	            $(OPENROAD) -log $(BUILD)/views_$${mode}_$$corner.log flow/views.tcl || exit 1; \
+	    done; \
+	done
+	tclsh scripts/handoff/manifest.tcl $(HANDOFF) $(RUN)
+	HANDOFF=$(HANDOFF) sta -no_init -no_splash -exit scripts/handoff/check_handoff.tcl
+	HANDOFF=tests/cases/handoff_bad sta -no_init -no_splash -exit scripts/handoff/check_handoff.tcl \
+	    | tail -n 1 | grep -q '^FAIL handoff: 2 of 2 files: edenton_trg.gds missing; edenton_trg_func_fast.lib is at 0.63 V 100 C, fast is 0.77 V 0 C$$'
+
 views: $(BUILD)/results/final.gds
-	CORNER=slow $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/views_slow.log flow/views.tcl
-	CORNER=fast $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/views_fast.log flow/views.tcl
-	cp constraints/func.sdc constraints/shift.sdc $(BUILD)/results/
+	$(MAKE) --no-print-directory handoff
 
 # Full sign-off: every stage to GDS, the sign-off command, and the own checks
 # RECORD=1 renews runs/signoff.csv from this run's figures.
 # The own checks run whatever the verdict, which decides the target's status last.
-signoff: views
+signoff: $(BUILD)/results/final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
 	    echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs

@@ -120,7 +120,22 @@ their databases in `build/flow` are:
 | detailed route | `route` | `9_route.odb` |
 | ECO on the routed database, a func, a shift and a last func round | `eco` | `9_eco_func.odb`, `9_eco.odb`, `9_eco_last.odb` |
 | fill, netlist, DEF, SPEF | `final` | `10_final.odb`, `results/` |
-| GDS, abstract LEF, Liberty per corner, SDCs | `gds`, `views` | `results/` |
+| GDS, then the hand-off views | `gds`, `views` (`handoff`) | `results/final.gds`, `build/handoff` |
+
+`make handoff RUN=r8` writes what chip integration takes into
+`build/handoff`, from the final database and its results, and never rebuilds
+a stage: the GDS, the abstract LEF, the scan-inserted netlist and its SPEF,
+a Liberty timing view and an SDC for each mode (`func`, `shift`) at each
+corner (slow, fast), and a `MANIFEST` that gives each file's size and
+SHA-256, the run and the commit, and says which file is for what. Each view
+and each SDC is written in an OpenROAD session of its own. The SDCs are
+`constraints/func.sdc` and `constraints/shift.sdc` written out by
+`write_sdc` at one corner, with every port delay tied to its reference
+register and every exception's reason kept as `-comment`, so they need no
+sign-off helper. The target ends by checking the folder against its manifest
+and the check's bad input (`tests/cases/handoff_bad`). `make views` builds
+the flow to the GDS and then runs `make handoff`, so it needs `RUN` as well.
+A release takes `make signoff`, then `make handoff` on the same build.
 
 Each stage is redone when its inputs' content changes. The own checks are
 `four_state_reset`, `loop_latency` (RTL), `loop_latency_netlist`,
