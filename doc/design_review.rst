@@ -321,3 +321,16 @@ the plan.
        errors.
      - smp_reset (restart of channel 0 after a reset in mid-record) and the
        PCS unit case with block lock inside a frame
+   * - RF3
+     - ``clk_smp`` stops 12 to 14.5 ns after the address phase of a write to
+       ``COND_ENABLE``. The access times out with ERROR after 65 wait states,
+       yet the request had already entered the ``clk_smp`` synchronizer, and
+       the write lands on the first edge after the clock starts again. The
+       interface says that a timed-out access never takes effect.
+     - moderate
+     - Open. Found by a scratch bench sweep over the stop time on the frozen
+       RTL. After an ERROR by time-out, software must write the register
+       again, or read it back, once ``DOMAIN_STATUS`` shows the clear
+       confirmed.
+     - not covered. The ``stopped_clock`` run stops the clock before the
+       request is sent

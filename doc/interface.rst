@@ -240,7 +240,9 @@ through the same path that an ``hclk`` reset uses, which works with
 ``clk_smp`` stopped. Until ``clk_smp`` confirms the clear, accesses to that
 channel get ERROR at once. The timed-out access never takes effect, even if
 ``clk_smp`` starts again, and the next access after the clear gets its own
-answer.
+answer. The RTL does not yet meet this for a write whose request entered the
+``clk_smp`` synchronizer before the clock stopped. That write lands on the
+first edge after the clock starts again (design review RF3).
 
 ``hresetn`` qualifies the address-phase capture directly. An access in the
 first cycle after ``hresetn`` rises is therefore captured, even when the
