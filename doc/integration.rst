@@ -1204,18 +1204,17 @@ These items stay open for release 1.0.
    * - surviving mutants
      - 25, 29, 90, 92 and 102 survive, 28 of 30 and 17 of 20 caught (run
        r7, sign-off)
-     - No testbench run shows them. Mutant 29 leaves a record FIFO macro's
-       write enable on in test mode. The testbench holds ``scan_mode`` at 0,
-       and no simulation covers the SRAM enables in shift mode.
-   * - the flow's timing views and extraction against sign-off
-     - ECO slew repair with a 15% margin, after the flow read 312 ps where
-       sign-off read 334 to 344 ps (run r4). Worst slew 277 ps at SS and
-       288 ps at FF against 320 ps (run r7, sign-off)
-     - The kit's clock gate views put a condition on the clock arc that the
-       flow's timer drops in shift mode, and the flow's extraction reads
-       lower than sign-off's. Only the ECO stage reads views without the
-       condition, and shift-mode hold behind the root gates is first
-       repaired there.
+     - None of the five changes anything at the ports that the
+       specification lets a testbench judge (``tb/README.rst``, Surviving
+       mutants). Mutant 29 leaves a record FIFO macro's write enable on in
+       shift mode, and no simulation covers the SRAM enables in shift mode.
+   * - a write timed out by a stopped ``clk_smp`` (design review RF3)
+     - ``clk_smp`` stopped 12 to 14.5 ns after the address phase of a write:
+       ERROR after 65 wait states, and the write lands when the clock
+       starts again (scratch bench sweep on the frozen RTL)
+     - The request had already entered the ``clk_smp`` synchronizer. After
+       an ERROR by time-out, software must write the register again, or
+       read it back, once ``DOMAIN_STATUS`` shows the clear confirmed.
    * - measured offsets in the skew schedule
      - -16.9 to +16.8 ps at SS (run r7)
      - The tree stage reads only the sinks and levels. The offsets in the
