@@ -46,7 +46,10 @@ INPUTS_place = flow/place.tcl flow/settings.tcl constraints/func.sdc
 include flow/dont_use.mk
 ORFS_DIR = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_DIR)/results/asap7/edenton_trg/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS makes 1_2_yosys.v and 1_2_yosys.sdc by one rule that is not grouped,
+# so a parallel make (make ci) runs the whole synthesis once for each. It is
+# therefore always called with one job.
+ORFS = $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_DIR) \
 	PROJECT_DIR=$(CURDIR) VERILOG_FILES="$(abspath $(RTL))" \
 	DONT_USE_CELLS="$(DONT_USE)" NUM_CORES=$(NUM_CORES)
@@ -198,22 +201,25 @@ unit:
 	$(MAKE) -C tests/unit/infra
 
 # Continuous integration: the source checks and the flow side by side
+# The flow is the longest branch, so the other two run at a lower priority,
+# which leaves synthesis and placement the larger share on a busy machine.
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-scripts
 
 ci-function:
-	$(MAKE) --no-print-directory function
+	nice -n 5 $(MAKE) --no-print-directory function
 
+# The three checks of the stitched database run side by side, each with its
+# output kept together. They start only once every stamp is settled, so the
+# make inside check_floorplan_bad is the only one to rewrite a stamp then.
 ci-flow:
 	$(MAKE) --no-print-directory stitch
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check_floorplan
-	$(MAKE) --no-print-directory check_floorplan_bad
+	$(MAKE) --no-print-directory -j 3 --output-sync=target early check_floorplan check_floorplan_bad
 
 ci-scripts:
-	$(MAKE) --no-print-directory four_state_reset
-	$(MAKE) --no-print-directory loop_latency
-	$(MAKE) --no-print-directory check_bad_inputs
+	nice -n 5 $(MAKE) --no-print-directory four_state_reset
+	nice -n 5 $(MAKE) --no-print-directory loop_latency
+	nice -n 5 $(MAKE) --no-print-directory check_bad_inputs
 
 # Layout picture for the README, from the latest placed or routed database
 PICTURE_DB ?= $(BUILD)/5_place.odb

@@ -97,12 +97,19 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/edenton_trg.toml --only lock,design,bench,coverage,mutants`
-(coverage must reach 90% of lines and of branches), the flow through scan
-stitching with `signoff run --early` on the stitched database and
-`make check_floorplan` with its bad input, and the own checks on the RTL
-(four-state reset, loop latency) with each check's bad input from
-`tests/cases`.
+It runs three branches side by side:
+
+- `signoff run signoff/edenton_trg.toml --only lock,design,bench,coverage,mutants`
+  (coverage must reach 90% of lines and of branches),
+- the flow through scan stitching, then `signoff run --early` on the
+  stitched database and `make check_floorplan` with its bad input, these
+  three side by side,
+- the own checks on the RTL (four-state reset, loop latency), each with its
+  bad input from `tests/cases`.
+
+The flow is the longest branch, mostly synthesis and placement, so the other
+two run at a lower priority. ORFS is always called with one job, because
+under a parallel make it would run the synthesis twice.
 
 `make signoff` rebuilds every stage from synthesis to the GDS and the
 views, runs the whole sign-off command, then the own checks on the final
