@@ -296,8 +296,9 @@ check_own_bad_inputs:
 
 # Hand-off views
 # handoff writes into build/handoff what chip integration takes: the GDS,
-# the abstract, the netlist and SPEF of the final database, and a timing view
-# and an SDC for each mode and corner, then a manifest that names the run
+# the abstract, the netlist and SPEF of the final database, a timing view and
+# an SDC for each mode and corner, the skew schedule and the integration
+# notes, then a manifest that names the run
 # (RUN=r8) and the commit. Like the own checks, it names no build target, so
 # it never rebuilds the flow. views builds the flow to the GDS first. The
 # release takes make signoff, then make handoff on the same build.
@@ -320,6 +321,8 @@ handoff:
 	cp $(BUILD)/results/final.gds $(HANDOFF)/edenton_trg.gds
 	cp $(BUILD)/results/final.v $(HANDOFF)/edenton_trg.v
 	cp $(BUILD)/results/final.spef $(HANDOFF)/edenton_trg.spef
+	cp flow/skew_schedule $(HANDOFF)/skew_schedule
+	cp doc/integration.rst $(HANDOFF)/integration.rst
 	for mode in func shift; do \
 	    for corner in slow fast; do \
 	        MODE=$$mode CORNER=$$corner RUN=$(RUN) HANDOFF=$(abspath $(HANDOFF)) $(STAGE_ENV) \

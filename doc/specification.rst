@@ -1121,8 +1121,9 @@ is 18,008 / 0.52 = 34,600 um², which at 1.2:1 is about 204 um wide and
 170 um high. The first synthesis replaces the cell estimate, and the outline
 is fixed at RTL freeze.
 
-Synthesis gives about 73,000 cells and 10,600 um² of standard cells, so at
-52% the outline frozen with the RTL (commit 1f35455) is a die of
+Synthesis gives about 73,000 cells and 9,374 um² of standard cells, and
+10,188 um² once the flops are swapped for scan flops. With the macros'
+11,258 um² at 52%, the outline frozen with the RTL (commit 1f35455) is a die of
 225.180 x 187.650 um (42,255.0 um²) around a core of 222.588 x 185.490 um
 (41,287.8 um²). The die extends 1.08 um beyond the core at the north and
 south edges and 1.296 um at the east and west edges, for the pins.

@@ -16,7 +16,9 @@ set contents [dict create \
     edenton_trg.gds "layout, the final DEF streamed with the kit's cell GDS (the SRAM cells are empty)" \
     edenton_trg.lef "abstract of the final database (write_abstract_lef -bloat_occupied_layers)" \
     edenton_trg.v "scan-inserted netlist of the final database, without fill, tap and decap cells" \
-    edenton_trg.spef "parasitics of the final database, for both corners"]
+    edenton_trg.spef "parasitics of the final database, for both corners" \
+    skew_schedule "scheduled clock offsets with their sinks, values, paths and reasons" \
+    integration.rst "integration notes: pins, supplies, clocks, port budgets, resets, scan, open items"]
 dict for {mode mode_text} $modes {
     dict for {corner corner_text} $corners {
         dict set contents edenton_trg_${mode}_$corner.lib "timing view, $mode_text, $corner_text"
