@@ -7,9 +7,12 @@ scan chains inside, and the chip reaches it only through its pins. The block
 is signed off alone in both modes, ``func`` and ``shift``, at SS, TT and FF,
 and the port budgets below are what the chip has to meet at those pins.
 
-The figures come from run r7, the last ``make signoff`` run, which gave
-SIGNOFF PASS. Each table names the run and the tool behind its figures, so
-that a later run can replace them table by table. Limits are the
+The figures come from run r9, the release run, a ``make signoff`` from an
+empty build folder that gave SIGNOFF PASS. The tables of the outline, the
+pins, the supply pins, the orientations and the scan chains were read from
+run r7, whose floorplan, abstract and scan stitch run r9 rebuilt unchanged
+(its DEF pins, abstract LEF and chain report compare equal). Each table names
+the run and the tool behind its figures. Limits are the
 specification's (:doc:`specification`, Targets), and the ports and registers
 are specified in :doc:`interface`.
 
@@ -456,7 +459,7 @@ if the 2.5% is to hold from the chip's supply to the cells of the block, at
 the same power. What the chip grid actually drops there depends on both copies
 and their neighbours, and is found at chip level.
 
-.. list-table:: Conditions of the static IR drop analysis (run r7, sign-off)
+.. list-table:: Conditions of the static IR drop analysis (run r9, sign-off)
    :header-rows: 1
    :widths: 40 60
 
@@ -467,7 +470,7 @@ and their neighbours, and is found at chip level.
    * - power
      - 123.0 mW on the workload at TT, 88.6 mW of it in the 16 macros
 
-.. list-table:: Static IR drop (run r7, sign-off)
+.. list-table:: Static IR drop (run r9, sign-off)
    :header-rows: 1
    :widths: 10 22 34 14 20
 
@@ -508,7 +511,7 @@ because the chip balances this block with the other acquisition blocks, and
 these figures are the ones to balance on.
 
 .. list-table:: Clock pins and insertion in ps, least / mean / latest
-   (run r7, ``make clock_check``)
+   (run r9, ``make clock_check``)
    :header-rows: 1
    :widths: 12 16 8 20 15 15 14
 
@@ -523,30 +526,30 @@ these figures are the ones to balance on.
      - west, M4, y 93.756
      - 1.0 ns
      - 10,688 flops and 16 SRAM clock pins
-     - 225.6 / 247.1 / 295.6
-     - 172.2 / 190.5 / 232.5
-     - 144.1 / 160.8 / 199.4
+     - 227.5 / 247.7 / 294.5
+     - 173.7 / 191.0 / 231.3
+     - 145.4 / 161.2 / 198.2
    * - ``clk_smp`` without the SDC's derates
      -
      -
      - the same
-     - mean 235.3, latest 281.5
-     - mean 181.4, latest 221.4
-     - mean 153.1, latest 189.9
+     - mean 235.9, latest 280.5
+     - mean 181.9, latest 220.3
+     - mean 153.5, latest 188.8
    * - ``clk_acq``
      - east, M4, y 93.852
      - 2.5 ns
      - 362 flops and 4 SRAM read clock pins
-     - 188.6 / 211.2 / 237.8
-     - 145.1 / 166.4 / 191.8
-     - 122.1 / 142.6 / 167.4
+     - 187.6 / 212.1 / 235.8
+     - 143.9 / 166.9 / 189.5
+     - 120.5 / 142.9 / 164.8
    * - ``hclk``
      - north, M5, x 114.588
      - 5.0 ns
      - 139 flops
-     - 185.4 / 190.3 / 194.5
-     - 134.6 / 139.4 / 143.5
-     - 107.4 / 112.4 / 116.7
+     - 178.7 / 183.0 / 185.8
+     - 130.4 / 134.7 / 137.3
+     - 105.0 / 109.3 / 112.0
    * - ``scan_clk``
      - north, M5, x 111.708
      - 10 ns
@@ -559,7 +562,7 @@ The ``clk_acq`` figures cover its flops. Its SRAM read clock pins are
 scheduled and lie inside that range (see the schedule below). For ``scan_clk``
 only the mean arrival is known, from sign-off (see `Port budgets`_).
 
-.. list-table:: Skew among unscheduled flops in ps, limit 80 (run r7,
+.. list-table:: Skew among unscheduled flops in ps, limit 80 (run r9,
    ``make clock_check``)
    :header-rows: 1
 
@@ -568,17 +571,17 @@ only the mean arrival is known, from sign-off (see `Port budgets`_).
      - TT
      - FF
    * - ``clk_smp``
-     - 70.0
-     - 60.3
-     - 55.3
+     - 67.0
+     - 57.7
+     - 52.9
    * - ``clk_acq``
-     - 49.3
-     - 46.7
-     - 45.3
+     - 48.2
+     - 45.6
+     - 44.3
    * - ``hclk``
-     - 9.1
-     - 8.9
-     - 9.3
+     - 7.1
+     - 6.8
+     - 7.0
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -592,7 +595,7 @@ registers count as unscheduled. An offset is the arrival at the sink against
 the mean of its clock's unscheduled flops at the same corner, negative when
 early. The limit is 100 ps.
 
-.. list-table:: Scheduled offsets in ps (run r7, ``make clock_check``)
+.. list-table:: Scheduled offsets in ps (run r9, ``make clock_check``)
    :header-rows: 1
    :widths: 22 9 7 7 11 11 11 22
 
@@ -608,41 +611,41 @@ early. The limit is 100 ps.
      - ``clk_smp``
      - 2
      - 1
-     - -10.9 to -5.6
-     - -6.3 to -1.6
-     - -3.8 to +1.0
+     - -9.0 to -5.7
+     - -4.7 to -1.7
+     - -2.3 to +0.9
      - pattern table read into the 16 compares (risk path)
    * - ``u_ch*.u_coef_table.u_macro``
      - ``clk_smp``
      - 2
      - 1
-     - -11.1 to +1.8
-     - -7.7 to +7.0
-     - -6.0 to +10.1
+     - -10.8 to +1.3
+     - -7.5 to +6.4
+     - -5.9 to +9.3
      - coefficient read into the interpolator (risk path)
    * - ``u_ch*.u_history.*.u_macro``
      - ``clk_smp``
      - 8
      - 1
-     - -16.9 to +8.4
-     - -13.0 to +10.7
-     - -11.0 to +12.5
+     - -16.3 to +7.5
+     - -12.2 to +9.8
+     - -10.1 to +11.5
      - history bank inputs, for the macros' 50 ps input hold at FF
    * - ``u_ch*.u_record_fifo.*.u_macro``, write side
      - ``clk_smp``
      - 4
      - 1
-     - +1.5 to +16.8
-     - +4.4 to +19.4
-     - +6.3 to +21.1
+     - +1.6 to +14.8
+     - +4.5 to +17.5
+     - +6.3 to +19.3
      - record FIFO write side, for the 50 ps input hold at FF
    * - ``u_ch*.u_record_fifo.*.u_macro``, read side
      - ``clk_acq``
      - 4
      - 1
-     - -14.4 to -3.3
-     - -6.7 to +5.0
-     - -2.3 to +9.9
+     - -12.3 to -3.0
+     - -3.7 to +5.3
+     - +1.3 to +10.3
      - record FIFO read side, for the 50 ps input hold at FF
    * - ``u_ch*.u_ffe.weight*``
      - ``clk_smp``
@@ -683,7 +686,7 @@ below plus 400 ps after that edge reaches the block's ``clk_smp`` pin.
 Sign-off also holds the registers on port paths close to the mean. The last
 column gives the one farthest from it.
 
-.. list-table:: Mean clock arrival at the registers in ps (run r7, sign-off)
+.. list-table:: Mean clock arrival at the registers in ps (run r9, sign-off)
    :header-rows: 1
    :widths: 12 10 10 10 10 30 18
 
@@ -696,30 +699,30 @@ column gives the one farthest from it.
      - Sign-off limit
    * - ``clk_smp``
      - func
-     - 227.8
-     - 176.2
-     - 149.2
-     - 35.6 / 29.6 / 26.6 (272 port registers)
+     - 228.4
+     - 176.7
+     - 149.5
+     - 35.4 / 29.5 / 26.6 (272 port registers)
      - 50
    * - ``clk_acq``
      - func
-     - 196.4
-     - 155.1
-     - 133.0
-     - 21.2 / 20.0 / 19.3 (279)
+     - 197.2
+     - 155.6
+     - 133.3
+     - 22.9 / 21.6 / 21.0 (279)
      - 125
    * - ``hclk``
      - func
-     - 176.6
-     - 129.4
-     - 104.5
-     - 4.3 / 4.2 / 4.4 (98)
+     - 169.7
+     - 125.0
+     - 101.6
+     - 3.9 / 3.7 / 3.8 (98)
      - 250
    * - ``scan_clk``
      - shift
-     - 269.3
-     - 200.9
-     - 164.1
+     - 290.4
+     - 214.1
+     - 174.0
      - 96.0 / 75.9 / 65.6 (676)
      - 500
 
@@ -1143,22 +1146,24 @@ The worst functional setup path at SS runs between two registers of the record
 builder and passes through no macro, and the idle power check counts standard
 cells only.
 
-.. list-table:: Figures that rest on the SRAM views (run r7)
+.. list-table:: Figures that rest on the SRAM views (run r9 unless named)
    :header-rows: 1
    :widths: 30 36 34
 
    * - Figure
      - Value
      - Source
-   * - functional hold at FF, worst of the block
-     - +10.0 ps at a write data pin of ``u_ch0.u_record_fifo.u_low.u_macro``
+   * - functional hold at FF at the macro pins
+     - +10.1 ps at ``u_ch0.u_pattern_table.u_macro/wd_in[6]`` and at
+       ``u_ch1.u_record_fifo.u_high.u_macro/wdata_in[12]``, against +10.0 ps
+       for the whole block
      - sign-off
-   * - ``clk_acq`` hold at FF
+   * - ``clk_acq`` hold at FF at the macro pins
      - +11.1 ps at a read address pin of
-       ``u_ch1.u_record_fifo.u_low.u_macro``
+       ``u_ch1.u_record_fifo.u_low.u_macro`` (run r7)
      - sign-off
    * - setup of the coefficient read into the interpolator at SS
-     - +69.7 ps at ``u_ch0.u_interp.row_sum[12]``
+     - +69.7 ps at ``u_ch0.u_interp.row_sum[12]`` (run r7)
      - the flow's timing of the final database, not sign-off
    * - scheduled offsets of the SRAM clock pins
      - `Skew schedule`_
@@ -1192,18 +1197,14 @@ These items stay open for release 1.0.
        stay free of errors. The tolerance is stated for ``PRE_ADAPT``
        clear, and software should keep ``PRE_ADAPT`` (``CTRL`` bit 5) clear
        while stamps matter. The RTL does not enforce it.
-   * - nominal ``clk_smp`` tree
-     - 247.1 ps at SS against the plan's 250 ps, with the worst functional
-       setup slack at SS at the flow's 10 ps margin (run r7)
+   * - nominal ``clk_smp`` tree and setup margin
+     - 247.7 ps at SS against the plan's 250 ps, and the worst functional
+       setup slack at SS is +6.1 ps (run r9)
      - The tree was shortened to meet the plan (SLVT root cells, one root
        buffer). A change to the tree or the logic leaves little room.
-   * - size
-     - 78,226 placed cells, about 55% above the planned 50,000 (run r7)
-     - The FFE and the flop count came out far above the plan's estimates,
-       and the FFE is already at the lowest allowed tap count, 8 (run s1).
    * - surviving mutants
      - 25, 29, 90, 92 and 102 survive, 28 of 30 and 17 of 20 caught (run
-       r7, sign-off)
+       r9, sign-off)
      - None of the five changes anything at the ports that the
        specification lets a testbench judge (``tb/README.rst``, Surviving
        mutants). Mutant 29 leaves a record FIFO macro's write enable on in
@@ -1215,11 +1216,7 @@ These items stay open for release 1.0.
      - The request had already entered the ``clk_smp`` synchronizer. After
        an ERROR by time-out, software must write the register again, or
        read it back, once ``DOMAIN_STATUS`` shows the clear confirmed.
-   * - measured offsets in the skew schedule
-     - -16.9 to +16.8 ps at SS (run r7)
-     - The tree stage reads only the sinks and levels. The offsets in the
-       schedule are a record of one run and are measured again after each.
    * - retry of an ECO round's detailed route after DRT-1231
-     - not needed in run r7. Run r6 stopped on DRT-1231
+     - not needed in runs r7 and r9. Run r6 stopped on DRT-1231
      - The retry has run only on a copy of run r6's database, stopped
        before the router. No full run has exercised it.

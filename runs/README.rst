@@ -153,3 +153,14 @@ are typical-only, so every figure that rests on them is an estimate.
      - 78,226
      - 10,910
      - :doc:`r7_signoff_pass`
+   * - r8
+     - commit 869ea5a, empty build folder, 8 threads
+     - detailed route, stopped out of memory
+     - +11.5 at global route
+     - 0
+     - +7.7 at global route (FF)
+     - 0
+     - not routed
+     - 77,072 at global route
+     - 10,833 at global route
+     - :doc:`r8_route_out_of_memory`
