@@ -103,10 +103,10 @@ First review
      - Nominal tree at most 250 ps at SS, early offsets preferred, and no
        late offset may take a flop past 350 ps.
      - ``scripts/clock_check`` at SS, TT and FF on the final design of run
-       r7: 295.6 ps insertion and 70.0 ps ``clk_smp`` skew at SS, offsets
-       from -16.9 to +16.8 ps, and a nominal tree of 247.1 ps at SS (the
+       r9: 294.5 ps insertion and 67.0 ps ``clk_smp`` skew at SS, offsets
+       from -16.3 to +14.8 ps, and a nominal tree of 247.7 ps at SS (the
        mean at the unscheduled flops with the SDC's derates, judged against
-       250 ps; 235.3 ps without them). The root cells at SLVT and one root
+       250 ps; 235.9 ps without them). The root cells at SLVT and one root
        buffer ahead of the root gates took 28 ps off the tree
    * - DR9
      - The register banks on the free clock put 1,600 to 2,400 of 8,000
@@ -115,8 +115,8 @@ First review
      - serious
      - A third root gate per channel, ``regs``, opens only for an access and
        during reset. About 560 sinks stay ungated.
-     - ``scripts/idle_power`` on the final layout of run r5: idle
-       standard-cell power 2.468 mW against 34.472 mW at full load, 7.16%
+     - ``scripts/idle_power`` on the final layout of run r9: idle
+       standard-cell power 2.449 mW against 34.456 mW at full load, 7.11%
    * - DR10
      - The pattern table has 521 pins on one edge, and an 8 um channel holds
        513 tracks on M3, M5 and M7 at full use.

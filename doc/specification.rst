@@ -776,9 +776,9 @@ Size
 With the FFE at 8 taps (``FFE_TAPS`` in ``trg_pkg``), the flow's synthesis
 gives 72,970 standard cells, 11,189 of them flops, on 9,374 um² of cell area,
 beside the 16 macros. Port and tie buffers, the clock tree and the repair of
-hold and slew bring this to 78,226 placed cells in run r7, and that is the
-planned size. The plan
-started from about 50,000 placed instances, with about 20,000 cells a
+hold and slew bring this to 77,623 placed cells in run r9 (78,226 in run
+r7), so the planned size is about 78,000 placed instances. The plan started
+from about 50,000 placed instances, with about 20,000 cells a
 channel. The first synthesis at 12 taps gave 83,407 cells (run s1), and every
 allowed tap count (8 to 16) stays above 50,000, so the tap count is the
 lowest. The size is not moved by padding the design or by cutting function.
@@ -1026,64 +1026,44 @@ record path and the register banks account for most of the difference.
 Run time of a full build
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-No run has yet gone from an empty build folder through ``make signoff`` on
-the present flow in one go, so the stage times below are taken from three
-runs. Run r7
-ran every stage from the clock tree on with 7 threads, while run r6 routed
-and CI ran on the same machine for part of the time. Run r6 ran the stages
-from the scan swap to the scan stitch with 8 threads. Synthesis comes from
-run r4 (8 threads, on an earlier machine), since runs r6 and r7 took a kept
-synthesis.
+Run r9 rebuilt every stage from an empty build folder with 7 threads. Another
+run shared the machine until 01:46 (through placement and global route), and
+CI ran beside the ECO stage.
 
-.. list-table::
+.. list-table:: Stage times of run r9
    :header-rows: 1
 
    * - Stage
      - Time
-     - Run
    * - synthesis
-     - 2 min 25 s
-     - r4
-   * - scan swap and floorplan
-     - 2 s
-     - r6
-   * - power grid
-     - 38 s
-     - r6
+     - 3 min 0 s
+   * - scan swap, floorplan and power grid
+     - 1 min 2 s
    * - placement
-     - 7 min 23 s
-     - r6
+     - 10 min 3 s
    * - scan stitch
-     - 18 s
-     - r6
+     - 20 s
    * - clock tree
-     - 2 min 12 s
-     - r7
+     - 2 min 42 s
    * - shift-mode hold
-     - 46 s
-     - r7
+     - 1 min 18 s
    * - global route
-     - 10 min 42 s
-     - r7
+     - 9 min 58 s
    * - detailed route
-     - 47 min 34 s
-     - r7
+     - 43 min 11 s
    * - ECO, three rounds
-     - 95 min
-     - r7
+     - 66 min 36 s
    * - final database, GDS and views
-     - 3 min 41 s
-     - r7
+     - 4 min 2 s
    * - sign-off command (``-j 7``)
-     - about 20 min
-     - r7
+     - 23 min 44 s
    * - own checks and their bad inputs
-     - about 31 min
-     - r7
+     - 37 min 23 s, beside another run of the sign-off command
 
-That is about 2 h 51 min to the GDS and the views, and about 3 h 42 min with
-sign-off and the own checks. Detailed routing and the ECO rounds, each of
-which routes again, take more than four fifths of the time to the GDS.
+That is 2 h 22 min to the GDS and the views, 2 h 45 min with the sign-off
+command, and 3 h 23 min with the own checks. Detailed routing and the ECO rounds, two of which route
+again, take more than three quarters of the time to the GDS. A round that
+changes no cell skips its route.
 
 
 Floorplan

@@ -164,3 +164,14 @@ are typical-only, so every figure that rests on them is an estimate.
      - 77,072 at global route
      - 10,833 at global route
      - :doc:`r8_route_out_of_memory`
+   * - r9
+     - commit 869ea5a, empty build folder, 7 threads
+     - GDS and sign-off, SIGNOFF PASS
+     - +6.1
+     - 0
+     - +6.5 (FF shift, reset removal)
+     - 0
+     - 0
+     - 77,623
+     - 10,866
+     - :doc:`r9_clean_rebuild`
