@@ -19,6 +19,6 @@ reached detailed route at the same time, and the kernel stopped this one:
    Out of memory: Killed process 8291 (openroad.bin) total-vm:27595144kB, anon-rss:26898012kB
 
 The router of this block holds about 27 GB, and the other run's router held
-19 GB of the machine's 47 GB. Run r9 went on alone. Two runs of this block
+19 GB of the machine's 47 GB. Run r9 went on alone (:doc:`r9_clean_rebuild`). Two runs of this block
 may share the machine only while at most one of them is in detailed routing
 or an ECO round's route.

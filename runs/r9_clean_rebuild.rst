@@ -9,10 +9,12 @@ threads, shared the machine until its router was stopped out of memory
 (:doc:`r8_route_out_of_memory`), and the CI of commit 6bc913d ran beside
 the ECO stage.
 
-While r8 was being stopped, this run's ``make`` was stopped too, at
-01:46, during detailed route. Its router went on and wrote ``9_route.odb``
-with 0 violations at 02:22. ``make signoff`` with the same arguments was
-then started again in the same checkout and build folder. It took the
+At 01:46, during detailed route, a command meant to stop this run and
+leave the machine to run r8 stopped this run's ``make`` but missed its
+router. By then the kernel had already stopped r8's router out of memory, so
+this run was kept. Its router went on and wrote ``9_route.odb`` with 0
+violations at 02:22. ``make signoff`` with the same arguments was then
+started again in the same checkout and build folder. It took the
 routed database as up to date (the stamps of every input were unchanged)
 and ran the ECO stage and everything after it. The violation report of
 the route, which the stopped ``make`` would have written, was written by
