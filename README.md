@@ -92,9 +92,9 @@ Open, and left open for release 1.0:
   (run r9). None changes anything at the ports that the specification lets a
   testbench judge, so no better test could be written. `tb/README.rst` gives
   the reason for each.
-- Little margin is left. The nominal `clk_smp` tree is 247.7 ps at SS (235.9 ps without the SDC's derates)
-  against the plan's 250 ps, and the worst func setup slack at SS is
-  +6.1 ps.
+- Little margin is left. The nominal `clk_smp` tree is 247.7 ps at SS
+  (235.9 ps without the SDC's derates) against the plan's 250 ps, and the
+  worst func setup slack at SS is +6.1 ps.
 - The low-density areas of the logic band stay (specification, Floorplan).
   Target densities of 0.55 and 0.57 filled most of them but spread the
   `clk_acq` tree to 151 and 97 ps at the tree stage.
@@ -115,6 +115,25 @@ around a core of 222.588 x 185.490 um (41,287.8 um²).
 netlist and its SPEF, a Liberty timing view and a stand-alone SDC for each
 mode (`func`, `shift`) at SS and FF, the skew schedule, the integration
 notes and a `MANIFEST` with each file's size, SHA-256, run and commit.
+`make handoff RUN=r9` wrote the release hand-off from run r9's build at commit
+18e8f45 (sizes from its `MANIFEST`):
+
+| File | Bytes |
+|---|---|
+| `edenton_trg.gds` | 102,572,424 |
+| `edenton_trg.lef` | 106,139 |
+| `edenton_trg.v` | 9,595,076 |
+| `edenton_trg.spef` | 119,953,036 |
+| `skew_schedule` | 1,204 |
+| `integration.rst` | 34,172 |
+| `edenton_trg_func_slow.lib` | 601,256 |
+| `edenton_trg_func_slow.sdc` | 286,847 |
+| `edenton_trg_func_fast.lib` | 599,563 |
+| `edenton_trg_func_fast.sdc` | 277,881 |
+| `edenton_trg_shift_slow.lib` | 601,688 |
+| `edenton_trg_shift_slow.sdc` | 283,950 |
+| `edenton_trg_shift_fast.lib` | 599,862 |
+| `edenton_trg_shift_fast.sdc` | 287,889 |
 
 ## Building and testing
 
