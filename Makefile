@@ -40,7 +40,7 @@ INPUTS_synth = $(RTL) flow/config.mk flow/dont_use.mk flow/synth_canonicalize.tc
 INPUTS_scan = flow/scan_replace.tcl flow/settings.tcl
 INPUTS_floorplan = flow/floorplan.tcl flow/settings.tcl
 INPUTS_pdn = flow/pdn.tcl flow/settings.tcl
-INPUTS_place = flow/place.tcl flow/settings.tcl constraints/func.sdc
+INPUTS_place = flow/place.tcl flow/spare_cells.tcl flow/settings.tcl constraints/func.sdc
 
 # Synthesis (ORFS)
 include flow/dont_use.mk

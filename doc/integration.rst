@@ -1061,6 +1061,25 @@ controller must allow for the inverted chains and for the longest chain, 763
 flops, when it loads and unloads a pattern.
 
 
+Spare cells
+-----------
+
+The block carries 196 spare cells in 14 clusters for metal-only fixes. Six
+clusters stand in each channel's logic band, 20 um from the midline
+(``spare_ch0_0`` to ``spare_ch0_5`` in the south half, ``spare_ch1_0`` to
+``spare_ch1_5`` in the north half, west to east), and two beside the AHB
+slave (``spare_ahb_0`` and ``spare_ahb_1``). A cluster's cells are named
+``spare_<cluster>_<slot>``: ``NAND2x1`` in slots 0 and 1, ``NOR2x1`` in 2
+and 3, ``INVx1`` in 4 and 5, ``BUFx2`` in 6, ``AO22x1`` in 7 and 8,
+``OA21x2`` in 9, ``XOR2x1`` in 10 and ``DFFHQNx1`` in 11 and 12. One
+``TIELOx1`` (``spare_<cluster>_tie``), whose net ``spare_<cluster>_low``,
+ties every input of the cluster. The gates and tie cells are ``dont_touch``.
+Each spare flop is clocked by the nearest placed flop's clock branch, so it
+is a sink of the tree as built, and its ``QN`` is open. The netlist and the
+LEF carry them like any other cell, and the specification's floorplan
+section derives their number and mix.
+
+
 Orientation
 -----------
 

@@ -1221,6 +1221,63 @@ analysis every ``fakeram_256x64`` counts 3 mW (the history banks take the
 coefficient table's figure, because power is assigned by macro type) and the
 other macros 1.5 mW, 39 mW of macro power in all.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix be made in the metal layers alone. We plan for
+one small fix in each sixth of a channel's logic band and two at the AHB
+slave, where the register decode and the wait-state logic sit. A fix of that
+size, such as a missed term in an enable or a state transition, a changed
+compare bit or one more register stage, takes up to two flops, a two-way
+select and a few gate terms. The kit has no mux cell, so a select is an AO22
+with an inverter. Each cluster therefore holds these cells:
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Use
+   * - ``DFFHQNx1``
+     - 2
+     - state bits or a register stage
+   * - ``AO22x1``
+     - 2
+     - two-way selects, with the inverters
+   * - ``INVx1``
+     - 2
+     - select and polarity
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gate terms
+   * - ``OA21x2``
+     - 1
+     - a three-input term
+   * - ``XOR2x1``
+     - 1
+     - a compare bit
+   * - ``BUFx2``
+     - 1
+     - a repeater for a longer new wire
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster low
+
+The clusters stand 20 um from the midline in each channel's logic band, six
+along the band at a pitch of one sixth of the core width (37.1 um), so that
+every cell of the band lies within about 19 um east or west of one. The two
+AHB clusters stand 4 um either side of the centre of the AHB slave's placed
+cells. That is 14 clusters of 13 cells and a tie cell, 196 cells and 23.5 um²
+(0.2% of the cell area). They are created after global placement
+(``flow/spare_cells.tcl``), and detailed placement moves them to free sites
+nearby. The gates and tie cells are ``dont_touch``, so that no repair pass
+sizes, buffers or removes them. The flops stay free, because a ``dont_touch``
+flop stops the tree builder. Each spare flop takes the clock net of the
+nearest placed flop, so a fix can use it without a new clock wire, and the
+tree builder balances it as a sink of that branch. Its ``D`` is tied low and
+its ``QN`` is open.
+
 
 Clocking
 --------

@@ -282,7 +282,6 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement -max_displacement {60 60}
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

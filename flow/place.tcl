@@ -25,6 +25,9 @@ global_placement -timing_driven -density $place_density
 repair_tie_fanout -separation 2 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 repair_tie_fanout -separation 2 [get_lib_pins TIELOx1_ASAP7_75t_L/L]
 
+# Spare cells
+source [file dirname [info script]]/spare_cells.tcl
+
 # Port buffers and electrical repair
 # buffer_ports skips inputs under case analysis, so scan_mode gets its own.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
@@ -40,8 +43,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # Detailed placement
 # The placer pulls the macros' read logic into the pin channels, and the
 # lower pins sit farther than the legalizer's default 27 um from a free row.
+# No stage runs optimize_mirroring. In this OpenROAD it breaks ties in an
+# order that changes from run to run, so two builds of one commit at one
+# thread count mirrored one cell differently (run r10), and every later
+# stage differed. It gained 1.1% of wire length here.
 detailed_placement -max_displacement {60 60}
-optimize_mirroring
 check_placement -verbose
 
 # Setup at the slow corner

@@ -265,7 +265,6 @@ foreach inst [$block getInsts] {
 
 # Detailed placement
 detailed_placement -max_displacement {60 60}
-optimize_mirroring
 check_placement -verbose
 
 file mkdir $build/reports

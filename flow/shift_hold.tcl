@@ -26,7 +26,6 @@ report_stage 7_shift_before_repair {slow fast}
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement -max_displacement {60 60}
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
