@@ -175,3 +175,14 @@ are typical-only, so every figure that rests on them is an estimate.
      - 77,623
      - 10,866
      - :doc:`r9_clean_rebuild`
+   * - r10
+     - commit 99d0c18 built twice side by side, empty build folders, 7 threads
+     - global route; databases compared stage by stage
+     - +11.5 (run a, global route estimate)
+     - 0
+     - +7.7 (FF, run a)
+     - 0
+     - not routed
+     - 77,073
+     - 10,834
+     - :doc:`r10_repeat`
