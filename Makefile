@@ -221,13 +221,17 @@ ci-scripts:
 	nice -n 5 $(MAKE) --no-print-directory loop_latency
 	nice -n 5 $(MAKE) --no-print-directory check_bad_inputs
 
-# Layout picture for the README, from the latest placed or routed database
+# Layout pictures for the README, from the latest placed or routed database
+# The second marks the spare cells.
 PICTURE_DB ?= $(BUILD)/5_place.odb
+PICTURE = DB=$(PICTURE_DB) QT_QPA_PLATFORM=offscreen timeout 900 \
+	openroad -no_init -no_splash -exit scripts/layout_picture/layout_picture.tcl
 picture:
 	mkdir -p build/picture
-	DB=$(PICTURE_DB) OUT=build/picture/layout_full.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit scripts/layout_picture/layout_picture.tcl
-	convert build/picture/layout_full.png -resize 480x -colors 16 doc/layout.png
+	OUT=build/picture/layout_full.png $(PICTURE)
+	OUT=build/picture/layout_spares_full.png MARK='spare_*' $(PICTURE)
+	convert build/picture/layout_full.png -resize 1600x -colors 64 doc/layout.png
+	convert build/picture/layout_spares_full.png -resize 1600x -colors 64 doc/layout_spares.png
 
 # Empty area of the rows in the same database
 empty_area:

@@ -1,5 +1,5 @@
-# Layout picture for the README: openroad -no_init -exit layout_picture.tcl
-# with DB (database) and OUT (PNG) in the environment.
+# Layout picture: openroad -no_init -exit layout_picture.tcl with DB
+# (database) and OUT (PNG) in the environment, and MARK (instance names) to mark.
 read_db $::env(DB)
 
 # The view needs the GUI's renderer, which runs offscreen here.
