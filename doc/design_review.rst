@@ -325,12 +325,23 @@ the plan.
      - ``clk_smp`` stops 12 to 14.5 ns after the address phase of a write to
        ``COND_ENABLE``. The access times out with ERROR after 65 wait states,
        yet the request had already entered the ``clk_smp`` synchronizer, and
-       the write lands on the first edge after the clock starts again. The
-       interface says that a timed-out access never takes effect.
+       the write lands on the first edge after the clock starts again. With
+       the clock restarted about 55 to 66 ``hclk`` cycles after the address
+       phase, the write lands and the answer is still ERROR, because the
+       write took effect two edges before its acknowledge. Tap and table
+       writes, which take their own strobe, fail the same way. The interface
+       says that a timed-out access never takes effect.
      - moderate
-     - Open. Found by a scratch bench sweep over the stop time on the frozen
-       RTL. After an ERROR by time-out, software must write the register
-       again, or read it back, once ``DOMAIN_STATUS`` shows the clear
-       confirmed.
-     - not covered. The ``stopped_clock`` run stops the clock before the
-       request is sent
+     - Fixed in the RTL. The acknowledge flop alone decides an access, and
+       every kind of write lands two edges after it flips, from strobes that
+       no clear can stop. The handshake clear blocks the flip at once through
+       its reset synchronizer, and ``hclk`` raises it three cycles before the
+       time-out, so the time-out answers ERROR only for an access that can
+       no longer be acknowledged (specification, Register access handshake).
+       The unit sweep (``make -C tests/unit/infra sweep``, 10,376 cases over
+       the stop time, the restart time and four kinds of write on both
+       channels) gave 2,040 writes answered ERROR that landed on the frozen
+       RTL and none after the fix.
+     - the ``stopped_clock`` run, extended to stop the clock across the
+       access and restart it across the time-out for register, tap and table
+       writes on each channel

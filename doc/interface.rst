@@ -235,20 +235,22 @@ A channel access gets ERROR at once, that is after one wait state, while that
 channel's ``clk_smp`` domain is in reset, or while its handshake is being
 cleared (``DOMAIN_STATUS``). If no answer returns, the first ERROR cycle
 follows the 64th ``hclk`` edge after the address phase, so a timed-out access
-has 65 wait states. Both halves of that channel's handshake are then cleared
-through the same path that an ``hclk`` reset uses, which works with
-``clk_smp`` stopped. Until ``clk_smp`` confirms the clear, accesses to that
-channel get ERROR at once. The timed-out access never takes effect, even if
-``clk_smp`` starts again, and the next access after the clear gets its own
-answer. The RTL does not yet meet this for a write whose request entered the
-``clk_smp`` synchronizer before the clock stopped. That write lands on the
-first edge after the clock starts again (design review RF3).
+has 65 wait states. From three ``hclk`` cycles before that edge the channel's
+handshake is cleared, through the same path that an ``hclk`` reset uses,
+which works with ``clk_smp`` stopped. An answer that still arrives up to the
+time-out is taken as usual. The answer and the write are decided together in
+``clk_smp``, so a write answered OKAY has taken effect and a write answered
+ERROR by time-out never takes effect, wherever ``clk_smp`` stops and whenever
+it starts again. If ``clk_smp`` stops within two cycles of the answer, the
+write lands at the second edge after the restart, before the channel serves
+anything else. Until ``clk_smp`` confirms the clear, accesses to that channel
+get ERROR at once, and the next access after the clear gets its own answer.
 
 ``hresetn`` qualifies the address-phase capture directly. An access in the
 first cycle after ``hresetn`` rises is therefore captured, even when the
 fabric drives ``hready`` high on its own. ``hreadyout`` stays low until the
 slave's synchronized reset and the handshake clears have ended, and the
-access is then served normally. A channel access there takes about 12 wait
+access is then served normally. A channel access there takes about 15 wait
 states.
 
 Global registers
@@ -579,9 +581,9 @@ Resets and a stopped clock
        while the handshakes are cleared, and is served normally
      - channels, triggers and records go on
    * - ``clk_smp`` stopped
-     - ERROR after 65 wait states, and the handshake is cleared. A request
-       that had not reached the register bank before the clock stopped is
-       dropped and never applied.
+     - ERROR after 65 wait states, and the handshake is cleared. The write
+       of an access answered ERROR is never applied, wherever the clock
+       stopped and whenever it starts again.
      - ERROR at once to that channel until ``clk_smp`` runs and confirms the
        clear. The next access then gets its own answer.
      - nothing moves on ``clk_smp``. Records already in the FIFO still go

@@ -570,6 +570,71 @@ toggle until the answer. Every crossing is bounded by a maximum delay of
 1.0 ns, which keeps the skew across a Gray-coded bus within one destination
 period, so the bus is seen to change one bit at a time.
 
+Register access handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request flips the request toggle on ``hclk``. In ``clk_smp`` the toggle
+passes three synchronizer stages and starts a five-edge sequence on the
+always-on clock: load the command, decode it and open the gates it needs,
+read a table, register the read data, then register the answer and flip the
+acknowledge toggle. The acknowledge passes two stages into ``hclk``, where the
+slave takes the answer. Every kind of write (register, counter clear, tap,
+staging word and table entry) lands at the second ``clk_smp`` edge after the
+acknowledge flips, from strobes that follow the flip alone. The gates stay
+open until then.
+
+The access is decided once, by the acknowledge flop. Its flip is blocked by
+the handshake clear, which ``hclk`` raises and which enters ``clk_smp``
+through a reset synchronizer. The synchronizer is set asynchronously, so the
+clear blocks the flip at once, even with ``clk_smp`` stopped. The clear only
+blocks the flip and leaves the toggle's value alone, and nothing after the
+flip looks at the clear, so a write is either acknowledged and lands or is
+never acknowledged and never lands. The sequence counter and the gate
+requests also see the clear, but they only end the sequence early, and the acknowledge decides
+whether anything follows. A clear that arrives at a ``clk_smp`` edge can
+therefore make only the acknowledge flop metastable, and it has a full cycle
+to resolve before the strobes take its value.
+
+``hclk`` raises the clear three cycles ahead of the time-out
+(``AHB_CLEAR_LEAD``, the two acknowledge stages plus one) and keeps taking
+an answer until the time-out. An acknowledge that flips before the clear
+arrives is then through the synchronizer when the time-out is decided, so
+the time-out answers ERROR only for an access that ``clk_smp`` can no longer
+acknowledge. The time-out itself stays at 65 wait states.
+
+At the end of every clear (time-out, ``hclk`` reset or ``clk_smp`` reset)
+``hclk`` copies the synchronized acknowledge into its request toggle, so no
+request is left pending. It does so once ``clear_ack`` has been seen for two
+more cycles (``HANDSHAKE_SETTLE_CYCLES``), which covers a ``clk_smp`` reset
+that clears the acknowledge a few ``clk_smp`` edges after ``clear_ack``
+rose, and it releases the clear one cycle later, so that the new request
+toggle is through its synchronizer before the clear ends. A clear therefore
+takes three ``hclk`` cycles longer than the handshake's own round trip.
+
+.. list-table:: Outcome of a channel write by where ``clk_smp`` stops
+   :header-rows: 1
+
+   * - ``clk_smp`` stops
+     - Restarts
+     - Answer
+     - Write
+   * - before the acknowledge flips
+     - in time for the acknowledge to flip before the clear arrives
+     - OKAY
+     - lands
+   * - before the acknowledge flips
+     - later, or never
+     - ERROR after 65 wait states
+     - never lands
+   * - within two edges after the flip
+     - any time
+     - OKAY
+     - lands at the second edge after the restart
+   * - later
+     - any time
+     - OKAY
+     - has landed
+
 Synchronizers
 ~~~~~~~~~~~~~
 
@@ -637,8 +702,9 @@ access again. The outcome seen at the ports and registers is given in
 ``smp_rst_n`` alone stops both channels. Their registers return to their
 reset values, the pipelines, PCS, match logic and history are cleared with
 the gates held open, the time stamp counter restarts from zero and both
-record FIFOs are emptied. The toggles of both handshakes are cleared on both
-sides. A record already started on the stream is finished by the read side with
+record FIFOs are emptied. The acknowledge toggles of both handshakes are
+cleared, and the ``hclk`` side holds each handshake's clear until it has
+copied the acknowledge into its request toggle. A record already started on the stream is finished by the read side with
 zero words for the rest of its frame and an end word of status 3.
 
 ``acq_rst_n`` alone drops the records held in the FIFOs and clears both of
@@ -646,8 +712,10 @@ their pointers. The channels keep decoding and triggering. A record that the
 builder has open is abandoned, so the stream after the reset begins with the
 next record header.
 
-``hresetn`` alone ends any handshake in flight and clears both of its
-toggles. The channels keep running and keep their registers.
+``hresetn`` alone ends any handshake in flight. The request toggles are
+cleared and, at the end of the handshake clear, set to the acknowledge
+toggles, so no request is left pending. The channels keep running and keep
+their registers.
 
 No port takes a transfer while the logic behind it is in reset. A channel
 access is answered ERROR while its ``clk_smp`` side is in reset or clearing,
@@ -685,8 +753,8 @@ delay that matches a gate, so every root branch starts at the same latency.
        ``clk_smp`` reset and the ``clk_acq`` reset as seen in ``clk_smp``,
        and for the tail after each reset and after the channel is disarmed
    * - ``regs``
-     - a register access (from the request until the answer is sent), the
-       ``clk_smp`` reset and its tail
+     - a register access (from the decode until a write has landed, two
+       edges after the answer), the ``clk_smp`` reset and its tail
 
 The tail is the depth of the reset tree plus two cycles, four cycles in all.
 A gate has to be open during reset because logic behind a closed gate would

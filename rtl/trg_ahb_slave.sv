@@ -1,6 +1,8 @@
 // AHB-Lite slave on hclk. Global registers answer with no wait state, and
 // channel accesses cross to clk_smp by a toggle handshake with HREADYOUT low
-// until the answer returns or 64 hclk cycles pass. The address phase is
+// until the answer returns or 64 hclk cycles pass. The channel's clear is
+// raised a few cycles before the time-out, and an answer that still comes in
+// before the time-out is taken. The address phase is
 // qualified by hresetn itself, so an access in the first cycle after reset
 // is captured, held in DECIDE until our own reset tree has released, and then
 // served. Every AHB output comes straight from a register.
@@ -61,6 +63,8 @@ module trg_ahb_slave #(
   logic                access_select;
   logic [5:0]          timer;
   logic                timer_done;
+  logic                clear_start;
+  logic                abandoned;
   logic [31:0]         access_global_rdata;
 
   logic [CHANNELS-1:0] link_ready;
@@ -68,7 +72,7 @@ module trg_ahb_slave #(
   logic [CHANNELS-1:0] link_smp_cause;
   logic [CHANNELS-1:0] link_answered;
   logic [CHANNELS-1:0] start;
-  logic [CHANNELS-1:0] timeout;
+  logic [CHANNELS-1:0] abandon;
   logic [31:0]         domain_status;
 
   // Address phase
@@ -113,12 +117,14 @@ module trg_ahb_slave #(
   assign access_select = access_address[15];
   assign access_global_rdata = access_address[2] ? domain_status : trg_pkg::GLOBAL_ID;
   assign timer_done = (timer == 6'(trg_pkg::AHB_TIMEOUT_CYCLES - 1));
+  assign clear_start = (timer == 6'(trg_pkg::AHB_TIMEOUT_CYCLES - 1 - trg_pkg::AHB_CLEAR_LEAD));
+  assign abandoned = (timer > 6'(trg_pkg::AHB_TIMEOUT_CYCLES - 1 - trg_pkg::AHB_CLEAR_LEAD));
 
   // Channel handshakes
   for (genvar c = 0; c < CHANNELS; c++) begin : g_link
     assign start[c] = (state == BUS_DECIDE) && !reset && access_good && access_channel
                       && (access_select == c) && link_ready[c];
-    assign timeout[c] = (state == BUS_WAIT) && (access_select == c) && timer_done
+    assign abandon[c] = (state == BUS_WAIT) && (access_select == c) && clear_start
                         && !link_answered[c];
 
     trg_handshake_source u_link (
@@ -126,7 +132,7 @@ module trg_ahb_slave #(
       .reset         (reset),
       .smp_reset     (smp_reset),
       .start         (start[c]),
-      .timeout       (timeout[c]),
+      .abandon       (abandon[c]),
       .ack_toggle    (ack_toggle[c]),
       .clear_ack     (clear_ack[c]),
       .req_toggle    (req_toggle[c]),
@@ -196,9 +202,11 @@ module trg_ahb_slave #(
         end
 
         // Handshake in flight
+        // Once the clear is out, only a clk_smp reset ends the access before
+        // the time-out, because that reset can clear the acknowledge.
         BUS_WAIT: begin
           timer <= timer + 6'd1;
-          if (!link_ready[access_select]) begin
+          if (!link_ready[access_select] && (!abandoned || link_smp_cause[access_select])) begin
             state <= BUS_ERROR;
             hresp <= 1'b1;
           end else if (link_answered[access_select]) begin

@@ -1,9 +1,11 @@
 // Channel register bank and the clk_smp side of AHB accesses. A request from
 // the handshake runs a fixed five-edge sequence on the always-on clock: load
-// the command, decode it and open the gates it needs, write at the first
-// gated edge, register table read data at the second, then answer and toggle
-// the acknowledge. The bank itself is on the regs gate, the tap, symbol count
-// and coefficient paths on front, and the match counters and pattern table on match.
+// the command, decode it and open the gates it needs, read a table at the
+// first gated edge, register its data at the second, then answer and toggle
+// the acknowledge. Every kind of write lands two edges after the acknowledge
+// toggles and follows from that toggle alone. The bank itself is on the regs
+// gate, the tap, symbol count and coefficient paths on front, and the match
+// counters and pattern table on match.
 
 module trg_channel_regs #(
   parameter int TAPS = trg_pkg::FFE_TAPS
@@ -92,6 +94,7 @@ module trg_channel_regs #(
   logic        link_clear;
   logic        pending;
   logic        finish;
+  logic        acknowledged;
 
   trg_handshake_target u_target (
     .clk           (clk_on),
@@ -101,6 +104,7 @@ module trg_channel_regs #(
     .finish        (finish),
     .pending       (pending),
     .clear         (link_clear),
+    .acknowledged  (acknowledged),
     .ack_toggle    (ack_toggle),
     .clear_ack     (clear_ack)
   );
@@ -178,27 +182,26 @@ module trg_channel_regs #(
   logic write_strobe;
   logic table_strobe;
 
+  // Gates and strobes
+  // The gates stay open until the write that follows the acknowledge has
+  // landed, and nothing here looks at the clear after the acknowledge, so a
+  // clear that arrives in between cannot stop an answered write.
   always_ff @(posedge clk_on) begin
-    if (link_clear) begin
-      access_regs <= 1'b0;
-      access_front <= 1'b0;
-      access_match <= 1'b0;
-      write_strobe <= 1'b0;
-      table_strobe <= 1'b0;
-    end else if (step == 3'd1) begin
+    if (step == 3'd1 && !link_clear) begin
       access_regs <= 1'b1;
       access_front <= !decode_error && (in_coefficients || (in_registers && is_front_register));
       access_match <= !decode_error && (in_patterns || (in_registers && is_match_counter));
-      write_strobe <= !decode_error && command_write;
-      table_strobe <= !decode_error && (in_coefficients || in_patterns);
-    end else if (step == 3'd2) begin
-      write_strobe <= 1'b0;
-      table_strobe <= 1'b0;
-    end else if (step == 3'd3) begin
+    end else if (step == 3'd0 && !acknowledged) begin
       access_regs <= 1'b0;
       access_front <= 1'b0;
       access_match <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk_on) begin
+    write_strobe <= acknowledged && command_write && !access_error;
+    table_strobe <= (step == 3'd1 && !decode_error && !command_write && (in_coefficients || in_patterns))
+                    || (acknowledged && command_write && !access_error && (hit_coefficients || hit_patterns));
   end
 
   always_ff @(posedge clk_on) begin
@@ -210,7 +213,7 @@ module trg_channel_regs #(
     end
   end
 
-  // Register writes, at the first gated edge
+  // Register writes
   logic register_write;
 
   assign register_write = write_strobe && hit_registers;

@@ -8,12 +8,14 @@ module trg_handshake_target (
   input  logic finish,
   output logic pending,
   output logic clear,
+  output logic acknowledged,
   output logic ack_toggle,
   output logic clear_ack
 );
 
   logic link_clear;
   logic req_synced;
+  logic ack_last;
 
   // The hclk side clears us through a reset synchronizer, so the clear takes
   // effect even while clk_smp is stopped and is seen at the first edge after
@@ -41,14 +43,23 @@ module trg_handshake_target (
     clear_ack <= clear;
   end
 
+  // Acknowledge
+  // This flop alone decides whether an access is answered, and the write of
+  // the access follows from its toggle, so the hclk side's clear can never
+  // split the answer from the write. The clear only stops the toggle and
+  // leaves its value for the hclk side, which aligns its request toggle to
+  // it before releasing the clear.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset) begin
       ack_toggle <= 1'b0;
-    end else if (finish) begin
-      ack_toggle <= ~ack_toggle;
+      ack_last <= 1'b0;
+    end else begin
+      ack_toggle <= ack_toggle ^ (finish & ~link_clear);
+      ack_last <= ack_toggle;
     end
   end
 
+  assign acknowledged = ack_toggle ^ ack_last;
   assign pending = (req_synced != ack_toggle) & ~clear;
 
 endmodule

@@ -16,7 +16,12 @@ package trg_pkg;
   localparam int FFE_TAPS = 8;
 
   // AHB time-out in hclk cycles
+  // The clear goes out AHB_CLEAR_LEAD cycles ahead of the time-out, so an
+  // acknowledge that clk_smp gives before the clear arrives is through the
+  // hclk synchronizer when the answer is decided.
   localparam int AHB_TIMEOUT_CYCLES = 64;
+  localparam int AHB_CLEAR_LEAD = HCLK_SYNC_STAGES + 1;
+  localparam int HANDSHAKE_SETTLE_CYCLES = HCLK_SYNC_STAGES;
 
   // Global address map
   localparam logic [31:0] GLOBAL_ID = 32'h4554_5247;
