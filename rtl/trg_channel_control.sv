@@ -167,4 +167,25 @@ module trg_channel_control (
   assign match_enable = match_open || access_match;
   assign regs_enable = regs_open || access_regs;
 
+  // Idle match gate check
+  // Once frame match, history and the record builder have had no use for
+  // the match gate for 15 cycles, longer than the enable register and the
+  // stop tail take, the gate must be closed. The count feeds nothing but
+  // the assertion, so synthesis removes it.
+  logic [TAIL_WIDTH-1:0] match_idle_cycles;
+
+  always_ff @(posedge clk) begin
+    if (reset || acq_reset || arm_active || record_busy || clearing || access_match) begin
+      match_idle_cycles <= '0;
+    end else if (match_idle_cycles != '1) begin
+      match_idle_cycles <= match_idle_cycles + 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset && match_idle_cycles == '1 && !access_match) begin
+      assert (match_enable === 1'b0) else $error("match gate open while its logic is idle");
+    end
+  end
+
 endmodule

@@ -71,6 +71,19 @@ module trg_clock_root #(
       .test_enable (scan_mode),
       .clk_out     (clk_regs[c])
     );
+
+    // Gated edges on the root's rising edge only
+    always @(posedge clk_front[c]) begin
+      assert (clk_smp_root !== 1'b0) else $error("front clock rose while the clk_smp root is low");
+    end
+
+    always @(posedge clk_match[c]) begin
+      assert (clk_smp_root !== 1'b0) else $error("match clock rose while the clk_smp root is low");
+    end
+
+    always @(posedge clk_regs[c]) begin
+      assert (clk_smp_root !== 1'b0) else $error("register bank clock rose while the clk_smp root is low");
+    end
   end
 
 endmodule

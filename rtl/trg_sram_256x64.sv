@@ -25,4 +25,11 @@ module trg_sram_256x64 (
     .rd_out  (read_data)
   );
 
+  // Enables held off in shift
+  always @(posedge clk) begin
+    if (test_mode === 1'b1) begin
+      assert (macro_enable === 1'b0 && macro_write === 1'b0) else $error("SRAM enabled in scan shift");
+    end
+  end
+
 endmodule

@@ -31,4 +31,17 @@ module trg_sram_2clk_128x64 (
     .rdata_out (read_data)
   );
 
+  // Enables held off in shift
+  always @(posedge write_clk) begin
+    if (test_mode === 1'b1) begin
+      assert (macro_write === 1'b0) else $error("register file write enabled in scan shift");
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (test_mode === 1'b1) begin
+      assert (macro_read === 1'b0) else $error("register file read enabled in scan shift");
+    end
+  end
+
 endmodule
