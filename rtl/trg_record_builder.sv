@@ -68,6 +68,7 @@ module trg_record_builder
   } state_t;
 
   state_t      state;
+  state_t      state_next;
   logic [7:0]  record_number;
   logic [7:0]  header_number;
   logic [7:0]  trigger_frame;
@@ -106,6 +107,26 @@ module trg_record_builder
   logic        all_sent;
   logic [8:0]  frame_words;
   logic [7:0]  frame_record_words;
+  logic        frame_advance;
+  logic        lost_next;
+  logic [7:0]  frame_number_next;
+  logic [7:0]  check_frame_next;
+  logic        other_frame;
+  logic        other_frame_next;
+  logic        index_busy;
+  logic [2:0]  index_number;
+  logic [127:0] header_word;
+  logic [127:0] frame_word;
+  logic [127:0] data_word;
+  logic [127:0] end_word;
+  logic [127:0] record_word;
+
+  // Load selects, one copy per 16-bit lane of fifo_data
+  logic [7:0]  load_header;
+  logic [7:0]  load_frame;
+  logic [7:0]  load_data;
+  logic [7:5]  load_end;
+  logic [7:0]  hold_word;
 
   // Trigger decision
   assign trigger_now = frame_closed & armed & (closed_status == 3'b001) & ((closed_mask & condition_enable) != 16'h0);
@@ -138,14 +159,16 @@ module trg_record_builder
   assign frames_needed = (last_frame - frame_number) < 8'd128;
   assign entry_lost_now = frames_needed & ~entry_lag[7] & (entry_lag > 8'd8);
 
+  assign lost_next = ~(reset | clear | (state == IDLE)) & (lost | words_lost_now | entry_lost_now);
+
+  always_ff @(posedge clk) begin
+    lost <= lost_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset || clear || state == IDLE) begin
-      lost <= 1'b0;
       stop <= 1'b0;
     end else begin
-      if (words_lost_now || entry_lost_now) begin
-        lost <= 1'b1;
-      end
       if (!armed) begin
         stop <= 1'b1;
       end
@@ -153,13 +176,18 @@ module trg_record_builder
   end
 
   // Index port
-  always_comb begin
-    case (state)
-      IDLE: index_select = closed_number[2:0];
-      CHECK: index_select = check_frame[2:0];
-      default: index_select = frame_number[2:0];
-    endcase
+  // The entry to read is registered from the next state, so only a 2:1 mux
+  // stands between the flops and the index read mux in the history.
+  always_ff @(posedge clk) begin
+    index_busy <= state_next != IDLE;
+    if (state_next == CHECK) begin
+      index_number <= check_frame_next[2:0];
+    end else begin
+      index_number <= frame_number_next[2:0];
+    end
   end
+
+  assign index_select = index_busy ? index_number : closed_number[2:0];
 
   // Earlier frames, newest first
   assign check_lag = frames_started - check_frame;
@@ -198,9 +226,149 @@ module trg_record_builder
     end
   end
 
+  // Next state
+  assign frame_advance = ~all_sent & ~lost & ~entry_lost_now & ~stop & armed & frame_ready;
+
+  always_comb begin
+    state_next = state;
+    if (reset || clear || fifo_flushing) begin
+      state_next = IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (open_now) begin
+            state_next = CHECK;
+          end
+        end
+
+        CHECK: begin
+          if (check_last) begin
+            state_next = HEADER;
+          end
+        end
+
+        HEADER: begin
+          if (accepted) begin
+            state_next = FRAME_WAIT;
+          end
+        end
+
+        FRAME_WAIT: begin
+          if (frame_advance) begin
+            state_next = FRAME_HEADER;
+          end else if (all_sent || lost || entry_lost_now || stop || !armed) begin
+            state_next = CLOSE;
+          end
+        end
+
+        FRAME_HEADER: begin
+          if (accepted) begin
+            state_next = READ_LOW;
+          end else if (lost) begin
+            state_next = CLOSE;
+          end
+        end
+
+        READ_LOW: begin
+          if (lost) begin
+            state_next = WAIT_DATA;
+          end else if (read_request && read_grant) begin
+            if (history_left == 9'd1) begin
+              state_next = WAIT_DATA;
+            end else begin
+              state_next = READ_HIGH;
+            end
+          end
+        end
+
+        READ_HIGH: begin
+          if (lost || (read_request && read_grant)) begin
+            state_next = WAIT_DATA;
+          end
+        end
+
+        WAIT_DATA: begin
+          if (outstanding == 2'd0 && !read_valid && !read_request) begin
+            state_next = WRITE_DATA;
+          end
+        end
+
+        WRITE_DATA: begin
+          if (accepted) begin
+            if (record_words_left == 8'd1) begin
+              state_next = FRAME_WAIT;
+            end else begin
+              state_next = READ_LOW;
+            end
+          end
+        end
+
+        CLOSE: begin
+          state_next = FINISH;
+        end
+
+        FINISH: begin
+          if (accepted) begin
+            state_next = IDLE;
+          end
+        end
+
+        default: begin
+          state_next = IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    state <= state_next;
+  end
+
+  // Frame numbers
+  // other_frame is kept with frame_number, so the frame header needs no
+  // compare against trigger_frame in the cycle it is loaded.
+  always_comb begin
+    frame_number_next = frame_number;
+    check_frame_next = check_frame;
+    other_frame_next = other_frame;
+    if (!(reset || clear || fifo_flushing)) begin
+      case (state)
+        IDLE: begin
+          frame_number_next = closed_number;
+          check_frame_next = closed_number - 8'd1;
+          other_frame_next = 1'b0;
+        end
+
+        CHECK: begin
+          if (check_ok) begin
+            frame_number_next = check_frame;
+            other_frame_next = check_frame != trigger_frame;
+          end
+          check_frame_next = check_frame - 8'd1;
+        end
+
+        FRAME_WAIT: begin
+          if (frame_advance) begin
+            frame_number_next = frame_number + 8'd1;
+            other_frame_next = (frame_number + 8'd1) != trigger_frame;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_number <= frame_number_next;
+    check_frame <= check_frame_next;
+    other_frame <= other_frame_next;
+  end
+
+  // Control registers
   always_ff @(posedge clk) begin
     if (reset || clear || fifo_flushing) begin
-      state <= IDLE;
       fifo_write <= 1'b0;
       read_request <= 1'b0;
     end else begin
@@ -208,55 +376,41 @@ module trg_record_builder
         IDLE: begin
           trigger_frame <= closed_number;
           last_frame <= closed_number + {6'd0, post_frames};
-          frame_number <= closed_number;
-          check_frame <= closed_number - 8'd1;
           found <= 2'd0;
           header_number <= record_number;
           record_mask <= closed_mask & condition_enable;
           record_stamp <= closed_stamp;
           next_read <= index_start;
-          if (open_now) begin
-            state <= CHECK;
-          end
         end
 
         CHECK: begin
           if (check_ok) begin
             found <= found_next;
-            frame_number <= check_frame;
             next_read <= index_start;
           end
-          check_frame <= check_frame - 8'd1;
           if (check_last) begin
             fifo_write <= 1'b1;
-            state <= HEADER;
           end
         end
 
         HEADER: begin
           if (accepted) begin
             fifo_write <= 1'b0;
-            state <= FRAME_WAIT;
           end
         end
 
         FRAME_WAIT: begin
           if (all_sent) begin
             end_status <= END_COMPLETE;
-            state <= CLOSE;
           end else if (lost || entry_lost_now) begin
             end_status <= END_OVERWRITTEN;
-            state <= CLOSE;
           end else if (stop || !armed) begin
             end_status <= END_STOPPED;
-            state <= CLOSE;
           end else if (frame_ready) begin
             fifo_write <= 1'b1;
             next_read <= index_start;
             history_left <= frame_words;
             record_words_left <= frame_record_words;
-            frame_number <= frame_number + 8'd1;
-            state <= FRAME_HEADER;
           end
         end
 
@@ -266,27 +420,19 @@ module trg_record_builder
             low_word <= 64'h0;
             high_word <= 64'h0;
             have_low <= 1'b0;
-            state <= READ_LOW;
           end else if (lost) begin
             fifo_write <= 1'b0;
             end_status <= END_OVERWRITTEN;
-            state <= CLOSE;
           end
         end
 
         READ_LOW: begin
           if (lost) begin
             read_request <= 1'b0;
-            state <= WAIT_DATA;
           end else if (read_request && read_grant) begin
             read_request <= 1'b0;
             next_read <= next_read + 12'd1;
             history_left <= history_left - 9'd1;
-            if (history_left == 9'd1) begin
-              state <= WAIT_DATA;
-            end else begin
-              state <= READ_HIGH;
-            end
           end else begin
             read_request <= 1'b1;
           end
@@ -295,12 +441,10 @@ module trg_record_builder
         READ_HIGH: begin
           if (lost) begin
             read_request <= 1'b0;
-            state <= WAIT_DATA;
           end else if (read_request && read_grant) begin
             read_request <= 1'b0;
             next_read <= next_read + 12'd1;
             history_left <= history_left - 9'd1;
-            state <= WAIT_DATA;
           end else begin
             read_request <= 1'b1;
           end
@@ -309,7 +453,6 @@ module trg_record_builder
         WAIT_DATA: begin
           if (outstanding == 2'd0 && !read_valid && !read_request) begin
             fifo_write <= 1'b1;
-            state <= WRITE_DATA;
           end
         end
 
@@ -320,28 +463,20 @@ module trg_record_builder
             low_word <= 64'h0;
             high_word <= 64'h0;
             have_low <= 1'b0;
-            if (record_words_left == 8'd1) begin
-              state <= FRAME_WAIT;
-            end else begin
-              state <= READ_LOW;
-            end
           end
         end
 
         CLOSE: begin
           fifo_write <= 1'b1;
-          state <= FINISH;
         end
 
         FINISH: begin
           if (accepted) begin
             fifo_write <= 1'b0;
-            state <= IDLE;
           end
         end
 
         default: begin
-          state <= IDLE;
         end
       endcase
       if (read_valid) begin
@@ -356,16 +491,47 @@ module trg_record_builder
   end
 
   // Record words
-  // Each word is loaded in the state before its write, so the long decisions
-  // above steer only the control flops and not the 128-bit data register.
+  // Each word is loaded in the state before its write. The lane selects are
+  // registered from the next state and lost, so every fifo_data bit sees a
+  // flop-driven select with at most 16 loads and a flat AND-OR of its sources.
+  // Data lost to an overwrite selects nothing and loads zero.
+  assign header_word = {RECORD_HEADER_TAG, header_number, record_mask, 6'd0, found_next, record_stamp};
+  assign frame_word = {FRAME_HEADER_TAG, 5'd0, index_length, 4'd0, ~other_frame, index_status, 8'd0, index_stamp};
+  assign data_word = {high_word, low_word};
+  assign end_word = {RECORD_END_TAG, end_status, 88'h0};
+
+  // Synthesis merges equal flops, so each lane's copy is kept on its own.
+  for (genvar lane = 0; lane < 8; lane++) begin : select_lanes
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_header[lane] <= state_next == CHECK;
+      load_frame[lane] <= state_next == FRAME_WAIT;
+      load_data[lane] <= (state_next == WAIT_DATA) & ~lost_next;
+      hold_word[lane] <= (state_next != CHECK) & (state_next != FRAME_WAIT) & (state_next != WAIT_DATA) & (state_next != CLOSE);
+    end
+  end
+
+  for (genvar lane = 5; lane < 8; lane++) begin : end_lanes
+    (* keep *)
+    always_ff @(posedge clk) begin
+      load_end[lane] <= state_next == CLOSE;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      record_word[lane*16 +: 16] = ({16{load_header[lane]}} & header_word[lane*16 +: 16])
+                                 | ({16{load_frame[lane]}} & frame_word[lane*16 +: 16])
+                                 | ({16{load_data[lane]}} & data_word[lane*16 +: 16])
+                                 | ({16{hold_word[lane]}} & fifo_data[lane*16 +: 16]);
+    end
+    for (int lane = 5; lane < 8; lane++) begin
+      record_word[lane*16 +: 16] = record_word[lane*16 +: 16] | ({16{load_end[lane]}} & end_word[lane*16 +: 16]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    case (state)
-      CHECK: fifo_data <= {RECORD_HEADER_TAG, header_number, record_mask, 6'd0, found_next, record_stamp};
-      FRAME_WAIT: fifo_data <= {FRAME_HEADER_TAG, 5'd0, index_length, 4'd0, frame_number == trigger_frame, index_status, 8'd0, index_stamp};
-      WAIT_DATA: fifo_data <= lost ? 128'h0 : {high_word, low_word};
-      CLOSE: fifo_data <= {RECORD_END_TAG, end_status, 88'h0};
-      default: fifo_data <= fifo_data;
-    endcase
+    fifo_data <= record_word;
   end
 
   assign read_address = next_read[9:0];
