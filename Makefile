@@ -199,6 +199,8 @@ unit:
 	$(MAKE) -C tests/unit/pcs
 	$(MAKE) -C tests/unit/match
 	$(MAKE) -C tests/unit/infra
+	$(MAKE) -C tests/unit/infra sweep
+	$(MAKE) -C tests/unit/record_builder
 
 # Continuous integration: the source checks and the flow side by side
 # The flow is the longest branch, so the other two run at a lower priority,

@@ -342,6 +342,7 @@ the plan.
        the stop time, the restart time and four kinds of write on both
        channels) gave 2,040 writes answered ERROR that landed on the frozen
        RTL and none after the fix.
-     - the ``stopped_clock`` run, extended to stop the clock across the
-       access and restart it across the time-out for register, tap and table
-       writes on each channel
+     - Closed. The ``stopped_clock`` run stops the clock across the access
+       and restarts it across the time-out for register, tap and table
+       writes on each channel (648 cases). It failed with 128 misses on the
+       release 1.0 RTL and passes on the fixed RTL.

@@ -71,7 +71,7 @@ reason = "asynchronous reset pin, released through a synchronizer in each domain
 [[crossing]]
 scheme = "reset"
 from = ["u_ahb.g_link[*].u_link.clear_request", "u_ch0.u_regs.u_target.clear_ack", "u_ch1.u_regs.u_target.clear_ack"]
-reason = "the handshake clear after an hclk reset or a time-out, which resets the far side's toggle through its synchronizer"
+reason = "the handshake clear after an hclk reset or a time-out, which enters clk_smp through a reset synchronizer and stops the acknowledge toggle from flipping"
 
 [[crossing]]
 scheme = "synchroniser"
