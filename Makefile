@@ -119,7 +119,7 @@ $(BUILD)/9_route.odb: $(BUILD)/8_grt.odb $(STAMPS)/route.sha
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_route.log flow/detail_route.tcl
 	grep 'Number of violations' $(BUILD)/9_route.log > $(BUILD)/reports/9_route_violations.rpt
 
-# Hold repair on the routed database, a round for each mode
+# Setup and hold repair on the routed database, a round for each mode
 $(BUILD)/9_eco.odb: $(BUILD)/9_route.odb $(STAMPS)/eco.sha
 	ECO_INPUT=9_route $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/eco_extract.tcl
 	ECO_MODE=func ECO_INPUT=9_route ECO_OUTPUT=9_eco_func $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/9_eco_func.log flow/eco.tcl

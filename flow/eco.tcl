@@ -47,6 +47,16 @@ if {$mode eq "func"} {
     repair_design -slew_margin 5
     set_case_analysis 0 [get_ports scan_mode]
 }
+
+# Setup at SS on the extracted wires, func round only
+# Global route repairs setup to a 10 ps margin on estimated wires, and
+# routing took 5.4 ps of it in run r9, which ended at +6.1 ps. Cells are only resized or swapped to a faster
+# threshold here, so the round moves no wire but those of the resized
+# cells, and 25 ps leaves room for their reroute.
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 25 -sequence "sizeup,swap,vt_swap" -skip_last_gasp
+}
+
 # Sign-off read one path into a coefficient table's write data 7.5 ps below
 # this stage's figure in run r4, so the margin is 10 ps.
 repair_timing -hold -hold_margin 10
