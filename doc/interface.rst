@@ -184,6 +184,12 @@ shift mode. ``scan_out`` reads 0 in the RTL, because the chains are stitched
 after placement. The resets ``smp_rst_n`` and ``acq_rst_n`` may be asserted at
 any time and are released through their synchronizers.
 
+Shift mode leaves every flop undefined for functional use. All three resets
+(``smp_rst_n``, ``acq_rst_n`` and ``hresetn``) must therefore be asserted
+before ``scan_mode`` falls and released as at power-up, and the registers
+written again. The SRAM contents, the coefficient and pattern tables
+included, are kept, because every SRAM enable is held off in shift mode.
+
 The time stamp counter reads 0 while ``smp_rst_n`` is low. When
 ``smp_rst_n`` rises between two ``clk_smp`` edges, the counter reads 1 after
 the sixth rising edge that follows and steps by one at every edge after
