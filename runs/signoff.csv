@@ -1,17 +1,17 @@
 name,figure,value
-edenton_trg,bench_load_end_ns,144559
-edenton_trg,bench_load_start_ns,72909
+edenton_trg,bench_load_end_ns,144579
+edenton_trg,bench_load_start_ns,72929
 edenton_trg,bench_symbol_rate_mbd,750.087
-edenton_trg,cell_area_um2,10866
+edenton_trg,cell_area_um2,10992.9
 edenton_trg,core_area_um2,41287.8
 edenton_trg,die_area_um2,42255
 edenton_trg,excepted_endpoints,400
 edenton_trg,exceptions,15
-edenton_trg,hold_slack_ns,0.006533
+edenton_trg,hold_slack_ns,0.00754
 edenton_trg,max_delays_ns,1
 edenton_trg,period_ns,1
-edenton_trg,power_mw,123.047
-edenton_trg,setup_slack_ns,0.006078
-edenton_trg,synth_cells,72970
-edenton_trg,timed_endpoints,48762
-edenton_trg,wire_length_um,534146
+edenton_trg,power_mw,123.241
+edenton_trg,setup_slack_ns,0.035771
+edenton_trg,synth_cells,73031
+edenton_trg,timed_endpoints,49114
+edenton_trg,wire_length_um,528156
