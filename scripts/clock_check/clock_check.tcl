@@ -106,20 +106,25 @@ if {$spef ne ""} {
             || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
         finish FAIL "unparsed parasitic annotation report"
     }
-    # Input ports that drive nothing have no net in the SPEF and are left out.
+    # Input ports and cell outputs that drive nothing (the spare cells) have
+    # no net in the SPEF and are left out.
     set missing {}
     set unloaded {}
+    set block [ord::get_db_block]
     foreach line [split $annotation \n] {
         if {![regexp {^\s+(\S+)$} $line -> driver]} continue
-        set port [[ord::get_db_block] findBTerm $driver]
+        set port [$block findBTerm $driver]
+        set pin [$block findITerm $driver]
         if {$port ne "NULL" && [llength [[$port getNet] getITerms]] == 0} {
+            lappend unloaded $driver
+        } elseif {$pin ne "NULL" && ([$pin getNet] eq "NULL" || [llength [[$pin getNet] getITerms]] == 1)} {
             lappend unloaded $driver
         } else {
             lappend missing $driver
         }
     }
     if {[llength $unloaded]} {
-        puts "unannotated, driving nothing: [join $unloaded {, }]"
+        puts "unannotated, driving nothing: [llength $unloaded] ([join [lrange $unloaded 0 9] {, }] ...)"
     }
     if {[llength $missing] || $partial > 0 || [llength $missing] + [llength $unloaded] != $unannotated} {
         puts $annotation
