@@ -7,8 +7,11 @@ scan chains inside, and the chip reaches it only through its pins. The block
 is signed off alone in both modes, ``func`` and ``shift``, at SS, TT and FF,
 and the port budgets below are what the chip has to meet at those pins.
 
-The figures come from run r9, the release run, a ``make signoff`` from an
-empty build folder that gave SIGNOFF PASS. The tables of the outline, the
+The port timing and the open items come from run r11, the run of release
+1.1, a ``make signoff`` from an empty build folder that gave SIGNOFF PASS
+(`Changes from release 1.0`_). The other tables of figures come from run r9,
+the run of release 1.0, and name it; the design between them differs in the
+RTL changes and the spare cells listed there. The tables of the outline, the
 pins, the supply pins, the orientations and the scan chains were read from
 run r7, whose floorplan, abstract and scan stitch run r9 rebuilt unchanged
 (its DEF pins, abstract LEF and chain report compare equal). Each table names
@@ -686,7 +689,7 @@ below plus 400 ps after that edge reaches the block's ``clk_smp`` pin.
 Sign-off also holds the registers on port paths close to the mean. The last
 column gives the one farthest from it.
 
-.. list-table:: Mean clock arrival at the registers in ps (run r9, sign-off)
+.. list-table:: Mean clock arrival at the registers in ps (run r11, sign-off)
    :header-rows: 1
    :widths: 12 10 10 10 10 30 18
 
@@ -699,31 +702,31 @@ column gives the one farthest from it.
      - Sign-off limit
    * - ``clk_smp``
      - func
-     - 228.4
-     - 176.7
-     - 149.5
-     - 35.4 / 29.5 / 26.6 (272 port registers)
+     - 228.1
+     - 176.5
+     - 149.4
+     - 15.0 / 11.8 / 10.4 (272 port registers)
      - 50
    * - ``clk_acq``
      - func
-     - 197.2
-     - 155.6
-     - 133.3
-     - 22.9 / 21.6 / 21.0 (279)
+     - 199.4
+     - 158.2
+     - 136.3
+     - 39.0 / 35.0 / 32.8 (279)
      - 125
    * - ``hclk``
      - func
-     - 169.7
-     - 125.0
-     - 101.6
-     - 3.9 / 3.7 / 3.8 (98)
+     - 163.2
+     - 119.9
+     - 97.0
+     - 2.9 / 2.7 / 2.7 (98)
      - 250
    * - ``scan_clk``
      - shift
-     - 290.4
-     - 214.1
-     - 174.0
-     - 96.0 / 75.9 / 65.6 (676)
+     - 284.6
+     - 210.5
+     - 171.6
+     - 95.2 / 75.0 / 64.9 (676)
      - 500
 
 In both modes the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs
@@ -1195,12 +1198,62 @@ cells only.
      - sign-off
 
 
+Changes from release 1.0
+------------------------
+
+Release 1.1 keeps the ports, the pins, the outline, the supply pins and the
+scan chains' ends of release 1.0, and the abstract LEF is the same size as
+release 1.0's (106,139 bytes). Every other view is new, because the RTL,
+the placement and the routing changed: the GDS, the netlist and its SPEF,
+and the four Liberty views and SDCs. The netlist carries 196 spare cells
+(`Spare cells`_). In the SDCs, only the reference pins and the mean arrivals
+that they stand for moved.
+
+The interface changed in one point: an access in the first ``hclk`` cycle
+after ``hresetn`` takes about 15 wait states instead of 12, because the
+channel handshake now aligns its toggles before it releases its clear
+(:doc:`interface`). A write that times out with ``clk_smp`` stopped no
+longer lands when the clock starts again (design review RF3).
+
+.. list-table:: Port timing against release 1.0: mean clock arrival at the
+   registers in ps, SS / TT / FF (sign-off)
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Clock
+     - Mode
+     - Release 1.0 (run r9)
+     - Release 1.1 (run r11)
+   * - ``clk_smp``
+     - func
+     - 228.4 / 176.7 / 149.5, farthest port register 35.4 / 29.5 / 26.6
+     - 228.1 / 176.5 / 149.4, farthest port register 15.0 / 11.8 / 10.4
+   * - ``clk_acq``
+     - func
+     - 197.2 / 155.6 / 133.3, farthest 22.9 / 21.6 / 21.0
+     - 199.4 / 158.2 / 136.3, farthest 39.0 / 35.0 / 32.8
+   * - ``hclk``
+     - func
+     - 169.7 / 125.0 / 101.6, farthest 3.9 / 3.7 / 3.8
+     - 163.2 / 119.9 / 97.0, farthest 2.9 / 2.7 / 2.7
+   * - ``scan_clk``
+     - shift
+     - 290.4 / 214.1 / 174.0, farthest 96.0 / 75.9 / 65.6
+     - 284.6 / 210.5 / 171.6, farthest 95.2 / 75.0 / 64.9
+
+The means moved by at most 6.5 ps (``hclk`` at SS), so an input or output
+budget of release 1.0 still holds at the chip level within that. The
+farthest ``clk_acq`` port register now sits 39.0 ps from the mean at SS,
+within the sign-off limit of 125 ps. Every port budget and load in the
+SDCs is unchanged.
+
+
 Open items
 ----------
 
-These items stay open for release 1.0.
+These items stay open for release 1.1.
 
-.. list-table:: Open items for release 1.0
+.. list-table:: Open items for release 1.1
    :header-rows: 1
    :widths: 18 36 46
 
@@ -1216,26 +1269,15 @@ These items stay open for release 1.0.
        stay free of errors. The tolerance is stated for ``PRE_ADAPT``
        clear, and software should keep ``PRE_ADAPT`` (``CTRL`` bit 5) clear
        while stamps matter. The RTL does not enforce it.
-   * - nominal ``clk_smp`` tree and setup margin
-     - 247.7 ps at SS against the plan's 250 ps, and the worst functional
-       setup slack at SS is +6.1 ps (run r9)
+   * - nominal ``clk_smp`` tree
+     - 247.1 ps at SS against the plan's 250 ps (run r11)
      - The tree was shortened to meet the plan (SLVT root cells, one root
-       buffer). A change to the tree or the logic leaves little room.
+       buffer). A change to the tree leaves little room.
    * - surviving mutants
-     - 25, 29, 90, 92 and 102 survive, 28 of 30 and 17 of 20 caught (run
-       r9, sign-off)
-     - None of the five changes anything at the ports that the
-       specification lets a testbench judge (``tb/README.rst``, Surviving
-       mutants). Mutant 29 leaves a record FIFO macro's write enable on in
-       shift mode, and no simulation covers the SRAM enables in shift mode.
-   * - a write timed out by a stopped ``clk_smp`` (design review RF3)
-     - ``clk_smp`` stopped 12 to 14.5 ns after the address phase of a write:
-       ERROR after 65 wait states, and the write lands when the clock
-       starts again (scratch bench sweep on the frozen RTL)
-     - The request had already entered the ``clk_smp`` synchronizer. After
-       an ERROR by time-out, software must write the register again, or
-       read it back, once ``DOMAIN_STATUS`` shows the clear confirmed.
-   * - retry of an ECO round's detailed route after DRT-1231
-     - not needed in runs r7 and r9. Run r6 stopped on DRT-1231
-     - The retry has run only on a copy of run r6's database, stopped
-       before the router. No full run has exercised it.
+     - 25, 29, 91, 92 and 103 survive, 28 of 30 and 17 of 20 caught
+       (``make function`` on the release's RTL and testbench)
+     - 25, 29 and 103 break rules that the specification states, and each
+       rule is an assertion in the RTL that fails the bench with the mutant
+       made by hand. The mutants check reads the RTL without assertions, so
+       they stay survivors there. 91 and 92 change no output that any input
+       can reach (``tb/README.rst``, Surviving mutants).

@@ -186,3 +186,25 @@ are typical-only, so every figure that rests on them is an estimate.
      - 77,073
      - 10,834
      - :doc:`r10_repeat`
+   * - r11
+     - commit 6d2f6c0, moved to fe04cd1 during detailed route; empty build folder, 7 threads
+     - GDS and sign-off, SIGNOFF PASS; own clock check fails skew
+     - +35.8
+     - 0
+     - +7.5 (FF shift)
+     - 0
+     - 0
+     - 78,679
+     - 10,993
+     - :doc:`r11_release_1_1`
+   * - r12
+     - commit 6d2f6c0, empty build folder, 7 threads, beside r11
+     - global route; every database equal to r11's
+     - +11.6 (global route estimate)
+     - 0
+     - +8.5 (FF, global route estimate)
+     - 0
+     - not routed
+     - 77,563
+     - 10,920
+     - :doc:`r11_release_1_1`
