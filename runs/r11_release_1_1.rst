@@ -277,7 +277,9 @@ commit, on this run's build, beside the own checks and CI, gave:
 
 with the record check passing against this run's figures and the mutants
 check at 28 of 30 and 17 of 20. ``make handoff RUN=r11`` on the same build
-wrote the 14 hand-off files and passed its check and its bad input. The
+wrote the 14 hand-off files and passed its check and its bad input. It was
+run again at commit bc2a582, whose integration notes are those of 1.1, and
+that manifest is ``runs/r11_handoff_MANIFEST``. The
 block is still not signed off, because the clock check misses its skew
 target.
 

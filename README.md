@@ -157,8 +157,10 @@ core of 222.588 x 185.490 um (41,287.8 um²).
 netlist and its SPEF, a Liberty timing view and a stand-alone SDC for each
 mode (`func`, `shift`) at SS and FF, the skew schedule, the integration
 notes and a `MANIFEST` with each file's size, SHA-256, run and commit.
-`runs/r11_handoff_MANIFEST` is the manifest of the release hand-off, so a
-rebuild can be checked against it. `doc/integration.rst` (Changes from
+`runs/r11_handoff_MANIFEST` is the manifest of the release hand-off,
+written from run r11's build at commit bc2a582 so that it carries the 1.1
+integration notes, and a rebuild can be checked against its sizes and
+SHA-256 sums (GDS 102,713,550 bytes, netlist 9,720,333, SPEF 119,474,612). `doc/integration.rst` (Changes from
 release 1.0) says which views changed and how the port timing moved.
 
 ## Building and testing
@@ -181,9 +183,9 @@ The flow is the longest branch, mostly synthesis and placement, so the other
 two run at a lower priority. ORFS is always called with one job, because
 under a parallel make it would run the synthesis twice. `.ci/run` makes a
 fresh build folder under `TMPDIR` for every run, refuses a checkout that
-already has `build/`, and checks for every tool that `make ci` uses. From an
-empty build folder it took 13 min 51 s at commit 6bc913d, beside run r9's
-ECO stage. A kept build folder takes a few minutes, since each stage is
+already has `build/`, and checks for every tool that `make ci` uses. At commit
+0926f79 it passed in about 17 minutes, with an empty HOME, beside the
+release run and the own checks of run r11. A kept build folder takes a few minutes, since each stage is
 stamped by the content of its inputs.
 
 `make signoff` rebuilds every stage from synthesis to the GDS, runs the
