@@ -12,7 +12,7 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE_ENV = BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR)
 
 .PHONY: flow synth scan floorplan pdn place check_floorplan FORCE
-.PHONY: ci ci-function ci-flow ci-scripts bench function early cases unit
+.PHONY: ci ci-function ci-flow ci-scripts ci-eco1 bench function early cases unit
 .PHONY: tree_picture four_state_reset loop_latency loop_latency_netlist check_bad_inputs check_floorplan_bad picture empty_area
 .PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views handoff scan_shift idle_power
 
@@ -150,13 +150,18 @@ LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 LAYOUT_GDS = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MACRO_NAMES = fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
 
-$(BUILD)/results/final.gds: $(BUILD)/10_final.odb
+# $(1): the folder that holds results/final.def
+define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output $(BUILD)/results/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD)/results
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=edenton_trg -rd in_def=$(BUILD)/results/final.def \
-	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file= -rd out_file=$@ \
-	    -rd tech_file=$(BUILD)/results/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(BUILD)/results/gds.log 2>&1
+	    --output $(1)/results/klayout.lyt --lef-files $(LAYOUT_LEFS) --reference-dir $(1)/results
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=edenton_trg -rd in_def=$(1)/results/final.def \
+	    -rd in_files="$(LAYOUT_GDS)" -rd seal_file= -rd out_file=$(1)/results/final.gds \
+	    -rd tech_file=$(1)/results/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(1)/results/gds.log 2>&1
+endef
+
+$(BUILD)/results/final.gds: $(BUILD)/10_final.odb
+	$(call stream_gds,$(BUILD))
 
 # Floorplan and scan rules on the placed design
 # CHECK_EDIT names an edit of the placed database, for the check's bad case.
@@ -176,11 +181,14 @@ early: $(BUILD)/6_stitch.odb
 	signoff run $(CONFIG) --early $(BUILD)/6_stitch.odb -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # Own checks
+# RTL_FILES names the RTL that the RTL checks read: an ECO's patched copy has its own list.
+RTL_FILES ?= rtl/files.f
+
 four_state_reset:
-	tclsh scripts/four_state_reset/four_state_reset.tcl -gate_enables rtl/files.f
+	tclsh scripts/four_state_reset/four_state_reset.tcl -gate_enables $(RTL_FILES)
 
 loop_latency:
-	tclsh scripts/loop_latency/loop_latency.tcl rtl/files.f
+	tclsh scripts/loop_latency/loop_latency.tcl $(RTL_FILES)
 
 # Each own check must fail on its bad input, for the right reason
 check_bad_inputs:
@@ -209,10 +217,14 @@ unit:
 # The flow is the longest branch, so the other two run at a lower priority,
 # which leaves synthesis and placement the larger share on a busy machine.
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-scripts
+	$(MAKE) --no-print-directory -j 4 ci-function ci-flow ci-scripts ci-eco1
 
 ci-function:
 	nice -n 5 $(MAKE) --no-print-directory function
+
+# The ECO's configuration on its patched sources
+ci-eco1:
+	nice -n 5 $(MAKE) --no-print-directory eco1_bench
 
 # The three checks of the stitched database run side by side, each with its
 # output kept together. They start only once every stamp is settled, so the
@@ -290,7 +302,7 @@ vt_mix:
 # Loop latency on the final netlist
 LOOP_NETLIST ?= $(BUILD)/results/final.v
 loop_latency_netlist:
-	tclsh scripts/loop_latency/loop_latency.tcl -netlist $(LOOP_NETLIST) rtl/files.f
+	tclsh scripts/loop_latency/loop_latency.tcl -netlist $(LOOP_NETLIST) $(RTL_FILES)
 
 # Shift through every chain of the final netlist
 SCAN_NETLIST ?= $(BUILD)/results/final.v
@@ -328,7 +340,7 @@ check_own_bad_inputs:
 HANDOFF ?= $(dir $(BUILD))handoff
 HANDOFF_RESULTS = $(addprefix $(BUILD)/results/,final.gds final.v final.spef)
 
-ifneq ($(filter handoff views,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff views eco1_handoff,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
 $(error name the run for the hand-off manifest, for example RUN=r8)
 endif
@@ -362,12 +374,94 @@ handoff:
 views: $(BUILD)/results/final.gds
 	$(MAKE) --no-print-directory handoff
 
-# Full sign-off: every stage to GDS, the sign-off command, and the own checks
+# Full sign-off: every stage to GDS, the sign-off command and the own checks,
+# for release 1.2's design and then for the ECO on its database
 # RECORD=1 renews runs/signoff.csv from this run's figures.
 # The own checks run whatever the verdict, which decides the target's status last.
-signoff: $(BUILD)/results/final.gds
+signoff:
+	$(MAKE) --no-print-directory signoff_base; echo $$? > build/signoff_base.status
+	$(MAKE) --no-print-directory eco1_signoff; echo $$? > build/eco1_signoff.status
+	test "$$(cat build/signoff_base.status)" = 0 -a "$$(cat build/eco1_signoff.status)" = 0
+
+signoff_base: $(BUILD)/results/final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
 	    echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs
 	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power check_own_bad_inputs
 	test "$$(cat build/signoff/full.status)" = 0
+
+# ECO 1: the fix for design review RF1 on release 1.2's routed database
+# eco/rf1.patch changes the RTL, the bench and the model, and make applies it
+# to a copy in build/eco1/src, so that the frozen design keeps its sources.
+# The change itself is metal-only (eco/rf1_edit.tcl), its nets are routed
+# alone with every other wire held (eco/rf1_route.py), and the patched RTL is
+# synthesised with the flow's settings for the equivalence checks.
+.PHONY: eco1_source eco1_synth eco1 eco1_bench eco1_signoff eco1_handoff eco1_picture model_long_run
+ECO1 = build/eco1
+ECO1_SOURCE = $(ECO1)/src
+ECO1_CONFIG = signoff/edenton_trg_eco1.toml
+ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(RTL))
+ECO1_ENV = BUILD=$(abspath $(ECO1)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR)
+INPUTS_eco1_source = $(RTL) rtl/files.f $(sort $(wildcard tb/*.sv model/*.py)) eco/rf1.patch
+INPUTS_eco1 = eco/rf1_edit.tcl eco/rf1_route.py eco/rf1_final.tcl flow/settings.tcl flow/stage_report.tcl \
+	constraints/func.sdc
+
+eco1_source: $(ECO1_SOURCE)/files.f
+eco1_synth: $(ECO1)/1_synth.v
+eco1: $(ECO1)/results/final.gds
+
+$(ECO1_SOURCE)/files.f: $(STAMPS)/eco1_source.sha
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb model $(ECO1_SOURCE)/
+	patch -d $(ECO1_SOURCE) -p1 --forward --no-backup-if-mismatch < eco/rf1.patch
+	sed 's|^rtl/|$(ECO1_SOURCE)/rtl/|' rtl/files.f > $@
+
+# The same synthesis as the flow's, in a work folder of its own
+$(ECO1)/1_synth.v: $(ECO1_SOURCE)/files.f $(STAMPS)/synth.sha
+	TMPDIR=/tmp $(ORFS) WORK_HOME=$(abspath $(ECO1))/orfs VERILOG_FILES="$(abspath $(ECO1_RTL))" clean_synth synth
+	cp $(abspath $(ECO1))/orfs/results/asap7/edenton_trg/base/1_2_yosys.v $@
+
+$(ECO1)/results/final.odb: $(BUILD)/10_final.odb $(STAMPS)/eco1.sha
+	mkdir -p $(ECO1)
+	ECO_START=$(abspath $(BUILD))/10_final.odb $(ECO1_ENV) $(OPENROAD) -log $(ECO1)/rf1_edit.log eco/rf1_edit.tcl
+	ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(NUM_CORES) $(ECO1_ENV) \
+	    openroad -python -no_init -no_splash -exit -threads $(NUM_CORES) eco/rf1_route.py > $(ECO1)/rf1_route.log 2>&1 \
+	    || { tail -n 20 $(ECO1)/rf1_route.log; exit 1; }
+	grep '^rf1_route' $(ECO1)/rf1_route.log
+	$(ECO1_ENV) $(OPENROAD) -log $(ECO1)/rf1_final.log eco/rf1_final.tcl
+
+$(ECO1)/results/final.gds: $(ECO1)/results/final.odb
+	$(call stream_gds,$(ECO1))
+
+# The sign-off sources of the ECO's configuration, in CI
+eco1_bench: $(ECO1_SOURCE)/files.f
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco1_bench
+
+# The ECO's sign-off, and the own checks on its RTL, database and netlist
+eco1_signoff: $(ECO1)/results/final.gds $(ECO1)/1_synth.v
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/eco1; \
+	    echo $$? > build/signoff/eco1.status
+	$(MAKE) --no-print-directory four_state_reset loop_latency RTL_FILES=$(ECO1_SOURCE)/files.f
+	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power \
+	    RTL_FILES=$(ECO1_SOURCE)/files.f CHECK_DB=$(ECO1)/results/final.odb CHECK_SPEF=$(ECO1)/results/final.spef \
+	    SCAN_NETLIST=$(ECO1)/results/final.v LOOP_NETLIST=$(ECO1)/results/final.v IDLE_RUN=build/signoff/eco1
+	test "$$(cat build/signoff/eco1.status)" = 0
+
+# Hand-off views of the ECO's database: make eco1_handoff RUN=r16
+eco1_handoff:
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO1) HANDOFF=build/eco1_handoff RUN=$(RUN)
+
+# Pictures of the ECO's database: doc/layout.png and doc/layout_spares.png as
+# make picture draws them, and doc/layout_eco1.png with the two changed sites
+eco1_picture:
+	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO1)/results/final.odb PICTURE_TITLE="$(PICTURE_TITLE)"
+	DB=$(ECO1)/results/final.odb NETS=$(ECO1)/rf1_nets.txt OUT=build/picture/eco1 PROJECT_DIR=$(CURDIR) \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -python -no_init -no_splash -exit eco/rf1_picture.py
+	convert build/picture/eco1_ch0.png -bordercolor white -border 10 build/picture/eco1_ch1.png +append \
+	    -colors 64 doc/layout_eco1.png
+
+# Long runs of the receiver model at a phase-detector bias (not in CI): the
+# released model must fail them and the patched one pass
+model_long_run: $(ECO1_SOURCE)/files.f
+	@echo "model_long_run: to be filled in"

@@ -346,3 +346,83 @@ the plan.
        and restarts it across the time-out for register, tap and table
        writes on each channel (648 cases). It failed with 128 misses on the
        release 1.0 RTL and passes on the fixed RTL.
+
+Review of the first ECO plan
+----------------------------
+
+A functional ECO on a released layout was planned for RF3 and reviewed
+against the requirements, the interface, the released RTL, flow and sign-off
+configuration, and the sign-off command's documentation. A clean rebuild of
+release 1.0 then missed setup by 3 ps, so RF3 was fixed in the RTL of
+release 1.1, which also took ER2 and ER3. ER1, ER4 and ER5 apply to the
+first ECO on a released layout, which is ECO 1 (RF1, release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ER1
+     - The ECO's sign-off configuration reads the block's design file, which
+       names the released RTL and bench. ``rtl`` then compares the changed
+       netlist with the unfixed RTL and fails, and ``bench``, ``coverage``
+       and ``mutants`` judge the released design instead of the fix.
+     - serious
+     - The ECO has its own design file (``eco/design.json``), which names
+       the patched RTL and bench that ``make`` builds from ``eco/rf1.patch``
+       in ``build/eco1/src``. The own RTL checks (four-state reset, loop
+       latency) read the patched copy too.
+     - ``design`` and ``bench`` of both configurations in CI, and the ECO
+       configuration's sign-off (run record r16)
+   * - ER2
+     - A new RF3 run and a shift-mode run make fourteen bench runs, and
+       white-box checks reach inside the design. Sign-off allows twelve
+       runs at the ports, so ``design`` fails in CI, and gate-level runs
+       lose the hierarchy's names.
+     - serious
+     - The RF3 cases joined the ``stopped_clock`` run, and the rules that
+       the mutants broke became assertions in the RTL, which sign-off allows
+       and draws no mutant from.
+     - ``design`` and ``bench`` of release 1.1 (run r11) and of every
+       configuration since
+   * - ER3
+     - The write takes effect two ``clk_smp`` edges before its acknowledge,
+       so a restart a few ``hclk`` cycles before the time-out lands the
+       write while the answer is ERROR, and table words take another strobe.
+       A fix that blocks only register writes while the clear is raised
+       passes a sweep of the stop time alone.
+     - serious
+     - The sweep covers the stop time across the access, the restart time
+       across the time-out, and register, tap and table writes on each
+       channel. The fix decides the write and its answer once (RF3).
+     - The extended ``stopped_clock`` run, which failed on release 1.0 and
+       passes from release 1.1 on
+   * - ER4
+     - Gate and net names differ between two syntheses, and the released
+       database adds scan flops, the clock tree and about 3,600 hold
+       buffers. A diff of the two netlists marks most of the design as
+       changed.
+     - serious
+     - The change is taken from the RTL diff. For ECO 1 it is two spare
+       cells reconnected to nets found from the changed registers' fan-in
+       (``eco/rf1_edit.tcl``), and the patched RTL is synthesised with the
+       flow's settings, so that ``equiv`` compares the changed database
+       with it.
+     - The frozen check's cells added, removed, moved and resized (all 0)
+       and ``equiv`` of the ECO configuration (run record r16)
+   * - ER5
+     - A detailed route on the routed database moves neighbouring nets and
+       the clock trunks. The frozen net count then exceeds any honest bound,
+       and a moved trunk can take untouched paths past release 1.2's
+       +37.2 ps setup and +9.8 ps FF hold margins.
+     - serious
+     - Only the changed nets are routed, in a scratch database in which
+       every other net is held as fixed shapes (``eco/rf1_route.py``).
+       Clock arrivals and worst paths are compared with the released
+       database before any repair.
+     - The goal of at most 8 nets rerouted, and the comparison of clock
+       arrivals and slacks with release 1.2 in run record r16
