@@ -177,6 +177,43 @@ zero at the wrong phase. A small bias would walk the phase away, with the
 taps following, until the eye closes. The main tap is also held so that the
 equalizer gain stays put.
 
+While it adapts, the precursor tap stays inside the aligned block of 128
+values that holds its written value (bits 15:7 as written, bits 6:0 free). A
+step that would carry into bit 7 (raising with bits 6:0 all ones) or borrow
+from it (lowering with bits 6:0 all zeros) is not taken. A write to a tap
+sets the new value, and so the new block, at once. A written value at the
+edge of its block moves one way only: -257 can move 127 steps down and none
+up, -384 only up. With ``MAIN_TAP`` at 0 there is no precursor tap and no
+bound. The other adapting taps saturate at the ends of their range.
+
+The bound fixes design review RF1. Tap 0 adds its weight times the main
+cursor to the equalized first precursor, so a step of tap 0 moves the
+Mueller-Muller lock point, and a detector bias walks the tap and the lock
+point together. At 750 MBd + 100 ppm with 8 taps, tap 0 held at -438, -310
+and -182 gave a lock point of +40.6, -3.4 and -61.5 units of 1/256 sample
+(300,000 symbols, no bias), so one step moves it 0.34 to 0.45 units, more as
+the tap nears zero. 3 LSB of bias with the tap held moves it about 28 units.
+Unbounded, the same bias walked tap 0 from -310 to -1,175 and the lock point
+to 178 units, and -3 LSB to -193 and -96 units (worst stamp 229 and 162
+units). A block of 128 bounds the walk to 127 steps, about 50 units, and
+leaves the trim that the test channels need: with no bias the unbounded tap
+settles 2 to 18 steps from the least-squares value. A block needs no stored
+value, only a few gates on the tap's bits 6:0. A stored window of 64 steps
+either side of the written value does about as well (worst 95.5 units) but
+needs new flops to hold the written value.
+
+The worst case is a bias that drives the tap to the far edge of its block.
+``python3 model/long_run.py --pre-adapt --bias B --written W --seed S`` on
+2,000,000 symbols, for ``B`` of +3, 0 and -3, ``W`` of -310 (least squares),
+-257 and -384 and seeds 7 and 8, ends with tap 0 within two steps of its
+block's edges (-384 at +3, -257 at -3) or at -273 to -285 (no bias). The
+lock point is then +46.8, -7.3 to -7.6 and -60.6 units on average, and the
+worst stamp 90.5 units (bias -3), with no decision error or slip. The
+margin depends on where the settled value sits in its block. Here the block
+ends 42 steps above it. Where the block ends 127 steps above it (a model
+run with the block boundaries shifted by 85), -3 LSB walked tap 0 to -194
+and the worst stamp was 138.6 units.
+
 Loop latency
 ~~~~~~~~~~~~
 
@@ -231,11 +268,13 @@ units of the model's stamps at 1000BASE-T1 and within 103 units at
 100BASE-T1. Both limits are well below one cycle (2048 units), so
 an offset of a cycle or a symbol in the pipeline is caught.
 
-The tolerance holds with ``PRE_ADAPT`` clear. An adapting precursor tap
-lowers the detector's gain about fourfold, and in the long model run
-(``model/long_run.py --pre-adapt``) a detector bias of 3 LSB then moved the
-lock point 171 units. Software should keep ``PRE_ADAPT`` clear while stamps
-matter.
+The tolerance holds with ``PRE_ADAPT`` set as well, for a detector bias of
+up to 3 LSB either way, when the block of the precursor tap (Adaptation)
+ends no more than about 50 steps above the value that the tap settles at.
+In the long model run (``python3 model/long_run.py --pre-adapt``, 2,000,000
+symbols, bias +3, 0 and -3) the worst stamp was 90.5 units, where the
+release 1.2 model, without the bound, reached 229 units. A block that ends
+127 steps above the settled value gave 138.6 units at -3 LSB.
 
 Times are 64 bits wide. They wrap after 2^64 units, which is 2^53 cycles or
 9.0 x 10^6 s, about 104 days (derived).
