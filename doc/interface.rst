@@ -326,8 +326,8 @@ value clears a counter. An offset not listed gets ERROR.
      - [0] ``RUN`` [0], [1] ``ARM`` [0], [2] ``RATE`` [0] (0 100BASE-T1,
        1 1000BASE-T1), [3] ``MAIN_TAP`` [1], [4] ``ADAPT`` [0],
        [5] ``PRE_ADAPT`` [0] (with ``ADAPT`` and ``MAIN_TAP`` 1, tap 0 adapts
-       too, inside the aligned block of 128 values that holds its written
-       value: bits 15:7 stay as written)
+       too, inside the aligned block of 64 values that holds its written
+       value, so bits 15:6 stay as written)
    * - 0x004
      - ``STATUS``
      - RO

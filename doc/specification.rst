@@ -177,13 +177,13 @@ zero at the wrong phase. A small bias would walk the phase away, with the
 taps following, until the eye closes. The main tap is also held so that the
 equalizer gain stays put.
 
-While it adapts, the precursor tap stays inside the aligned block of 128
-values that holds its written value (bits 15:7 as written, bits 6:0 free). A
-step that would carry into bit 7 (raising with bits 6:0 all ones) or borrow
-from it (lowering with bits 6:0 all zeros) is not taken. A write to a tap
+While it adapts, the precursor tap stays inside the aligned block of 64
+values that holds its written value (bits 15:6 as written, bits 5:0 free). A
+step that would carry into bit 6 (raising with bits 5:0 all ones) or borrow
+from it (lowering with bits 5:0 all zeros) is not taken. A write to a tap
 sets the new value, and so the new block, at once. A written value at the
-edge of its block moves one way only: -257 can move 127 steps down and none
-up, -384 only up. With ``MAIN_TAP`` at 0 there is no precursor tap and no
+edge of its block moves one way only: -257 can move 63 steps down and none
+up, -320 only up. With ``MAIN_TAP`` at 0 there is no precursor tap and no
 bound. The other adapting taps saturate at the ends of their range.
 
 The bound fixes design review RF1. Tap 0 adds its weight times the main
@@ -193,26 +193,107 @@ point together. At 750 MBd + 100 ppm with 8 taps, tap 0 held at -438, -310
 and -182 gave a lock point of +40.6, -3.4 and -61.5 units of 1/256 sample
 (300,000 symbols, no bias), so one step moves it 0.34 to 0.45 units, more as
 the tap nears zero. 3 LSB of bias with the tap held moves it about 28 units.
-Unbounded, the same bias walked tap 0 from -310 to -1,175 and the lock point
-to 178 units, and -3 LSB to -193 and -96 units (worst stamp 229 and 162
-units). A block of 128 bounds the walk to 127 steps, about 50 units, and
-leaves the trim that the test channels need: with no bias the unbounded tap
-settles 2 to 18 steps from the least-squares value. A block needs no stored
-value, only a few gates on the tap's bits 6:0. A stored window of 64 steps
-either side of the written value does about as well (worst 95.5 units) but
-needs new flops to hold the written value.
+Unbounded, +3 LSB walked tap 0 from -310 to -1,175 and the lock point to
+178 units, and -3 LSB walked it to -193 and the lock point to -96 units
+(worst stamp 229 and 162 units).
 
-The worst case is a bias that drives the tap to the far edge of its block.
-``python3 model/long_run.py --pre-adapt --bias B --written W --seed S`` on
-2,000,000 symbols, for ``B`` of +3, 0 and -3, ``W`` of -310 (least squares),
--257 and -384 and seeds 7 and 8, ends with tap 0 within two steps of its
-block's edges (-384 at +3, -257 at -3) or at -273 to -285 (no bias). The
-lock point is then +46.8, -7.3 to -7.6 and -60.6 units on average, and the
-worst stamp 90.5 units (bias -3), with no decision error or slip. The
-margin depends on where the settled value sits in its block. Here the block
-ends 42 steps above it. Where the block ends 127 steps above it (a model
-run with the block boundaries shifted by 85), -3 LSB walked tap 0 to -194
-and the worst stamp was 138.6 units.
+The block size is set by the room it leaves in the direction of the walk.
+The tap settles somewhere inside its block, and a bias can then walk it to
+the far edge, which is at most 63 steps away in a block of 64 and 127 steps
+in a block of 128. On the long run's channel (``750p100``) the tap settles
+at -299 with no bias and the bound off (its mean over the second half of
+2,000,000 symbols), and -3 LSB walks it about 110 steps up when unbounded,
+so the full room is used.
+We check the worst case by moving the block boundaries in the model
+(``--block-origin``, which only the model has) so that the settled value
+sits at one edge of its block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 14 28
+
+   * - Block
+     - Room in the walk's direction
+     - Bias (LSB)
+     - Tap 0 at end
+     - Worst stamp (units)
+     - Options
+   * - 128
+     - 127 steps up
+     - -3
+     - -194, -198
+     - 138.6, 135.9
+     - ``--bias -3 --written -299 --block-bits 7 --block-origin 85``
+   * - 64
+     - 63 steps up
+     - -3
+     - -239, -244
+     - 102.5, 99.8
+     - ``--bias -3 --written -299 --block-origin 21``
+   * - 64
+     - 63 steps down
+     - +3
+     - -360, -361
+     - 63.3, 64.0
+     - ``--bias 3 --written -299 --block-origin 22``
+
+Each line is ``python3 model/long_run.py --pre-adapt`` with the options
+shown, on 2,000,000 symbols at seeds 7 and 8. The block of 128 fails the
+stamp tolerance of 128 units (Time base and stamps), so we take 64. It
+leaves 25 units of margin at the worst edge, with no decision error or slip.
+
+In the design the blocks are aligned to 0, and the least-squares value -310
+lies in the block -320 to -257, 21 steps below and 42 steps above the
+settled value. ``python3 model/long_run.py --pre-adapt --bias B --written W
+--seed S`` for ``B`` of +3, 0 and -3, ``W`` of -310, -320 and -257 and seeds
+7 and 8 ends with tap 0 at -318 to -320 (+3), -279 to -287 (no bias) and
+-258 to -259 (-3). The lock point is then +27.2, -7.8 to -8.0 and -60.6
+units on average, and the worst stamp 51.0, 32.8 and 90.5 units, with no
+decision error or slip.
+
+The block also has to leave the trim that the test channels need. With no
+bias the unbounded tap settles 2 to 18 steps from the least-squares value
+(receiver model, 600,000 symbols on each channel), and on every channel
+inside the block of 64 that holds that value:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 20 18
+
+   * - Test channel
+     - Written
+     - Settled
+     - Block
+     - Room below, above
+   * - ``750p100``, ``750m100`` (receiver model)
+     - -310
+     - -299
+     - -320 to -257
+     - 21, 42
+   * - ``960`` (receiver model)
+     - -434
+     - -421
+     - -448 to -385
+     - 27, 36
+   * - ``lengths``, ``w750m``, ``w750p_ch0``, ``w750p_ch1`` (bench cases)
+     - -581
+     - -579
+     - -640 to -577
+     - 61, 2
+   * - ``w960`` (bench case)
+     - -1035
+     - -1053
+     - -1088 to -1025
+     - 35, 28
+
+The 750 MBd bench channel settles 2 steps below its block's upper edge, so
+its tap rests near -585 with the bound on. Its stamps stay within 25 units
+and its decisions free of errors. With ``ADAPT`` and ``PRE_ADAPT`` set, every
+test case runs without a decision error or slip, the bench cases and the
+receiver model's own (``python3 model/receiver.py --pre-adapt``). A block
+needs no stored value, only a few gates on the tap's bits 5:0. A
+stored window of 64 steps either side of the written value does about as
+well (worst 95.5 units) but needs new flops to hold the written value.
 
 Loop latency
 ~~~~~~~~~~~~
@@ -268,13 +349,14 @@ units of the model's stamps at 1000BASE-T1 and within 103 units at
 100BASE-T1. Both limits are well below one cycle (2048 units), so
 an offset of a cycle or a symbol in the pipeline is caught.
 
-The tolerance holds with ``PRE_ADAPT`` set as well, for a detector bias of
-up to 3 LSB either way, when the block of the precursor tap (Adaptation)
-ends no more than about 50 steps above the value that the tap settles at.
-In the long model run (``python3 model/long_run.py --pre-adapt``, 2,000,000
-symbols, bias +3, 0 and -3) the worst stamp was 90.5 units, where the
-release 1.2 model, without the bound, reached 229 units. A block that ends
-127 steps above the settled value gave 138.6 units at -3 LSB.
+The tolerance also holds with ``PRE_ADAPT`` set, for a detector bias of up
+to 3 LSB either way, because the precursor tap keeps to its block of 64
+(Adaptation). In the long model run the worst stamp was 102.5 units, with
+the block's edge placed 63 steps above the settled value, the most that a
+block of 64 allows (``python3 model/long_run.py --pre-adapt --bias -3
+--written -299 --block-origin 21 --seed 7``). The release 1.2 model, without
+the bound, reached 229 units. With ``MAIN_TAP`` at 0, as 100BASE-T1 is run,
+``PRE_ADAPT`` has no effect.
 
 Times are 64 bits wide. They wrap after 2^64 units, which is 2^53 cycles or
 9.0 x 10^6 s, about 104 days (derived).
