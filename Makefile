@@ -461,7 +461,28 @@ eco1_picture:
 	convert build/picture/eco1_ch0.png -bordercolor white -border 10 build/picture/eco1_ch1.png +append \
 	    -colors 64 doc/layout_eco1.png
 
-# Long runs of the receiver model at a phase-detector bias (not in CI): the
-# released model must fail them and the patched one pass
-model_long_run: $(ECO1_SOURCE)/files.f
-	@echo "model_long_run: to be filled in"
+# Long runs of the receiver model at a phase-detector bias (not in CI, about
+# 90 s each, side by side under make -j 4): the released model must miss the
+# stamp tolerance and the patched one keep it
+MODEL_CASES = plus3 minus3
+MODEL_ARGS_plus3 = --bias 3 --seed 7
+MODEL_ARGS_minus3 = --bias -3 --seed 8
+
+model_long_run: $(foreach case,$(MODEL_CASES),build/model/released_$(case).log build/model/patched_$(case).log)
+	@for case in $(MODEL_CASES); do \
+	    grep -q '^FAIL: phase error reaches' build/model/released_$$case.log && \
+	        test "$$(tail -n 1 build/model/released_$$case.log)" = FAIL \
+	        || { echo "FAIL model_long_run: the released model kept the tolerance at $$case"; exit 1; }; \
+	    test "$$(tail -n 1 build/model/patched_$$case.log)" = PASS \
+	        || { echo "FAIL model_long_run: the patched model failed at $$case"; exit 1; }; \
+	    grep -h '^phase error' build/model/released_$$case.log build/model/patched_$$case.log; \
+	done
+	@echo "PASS model_long_run: the released model misses the stamp tolerance and the patched one keeps it"
+
+build/model/released_%.log: FORCE
+	mkdir -p build/model
+	python3 model/long_run.py --pre-adapt $(MODEL_ARGS_$*) > $@ || true
+
+build/model/patched_%.log: $(ECO1_SOURCE)/files.f FORCE
+	mkdir -p build/model
+	cd $(ECO1_SOURCE) && python3 model/long_run.py --pre-adapt $(MODEL_ARGS_$*) > $(abspath $@) || true

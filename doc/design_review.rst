@@ -307,10 +307,19 @@ the plan.
        the lock point about 171 units from the symbol time, past the stamp
        tolerance of 128 units, while decisions stay error-free.
      - moderate
-     - Open. The stamp tolerance is stated for ``PRE_ADAPT`` clear, and
-       software should keep it clear while stamps matter. No limit is built
-       into the RTL yet.
-     - ``model/long_run.py --pre-adapt`` (fails, as expected)
+     - Fixed in release 1.3 by ECO 1, metal-only on release 1.2's layout.
+       While it adapts, the precursor tap steps only inside the aligned
+       block of 64 values that holds its written value (specification,
+       Adaptation). With the block's edge as far from the settled tap as
+       it can be, a bias of 3 LSB gives a worst stamp of 102.5 units in the
+       long model run, against 229 units without the bound.
+     - Closed. ``make model_long_run`` runs the long model run at +3 and -3
+       LSB on the released and the patched model: the released one misses
+       the tolerance (229.4 and 162.1 units) and the patched one keeps it
+       (49.5 and 87.3). The ``lock_adapt`` run drives tap 0 against both
+       edges of its block and reads it back; it fails on the release 1.2
+       RTL (``TAP[0]`` read 0x0596 against the bound 0xFFBF) and passes on
+       ECO 1's.
    * - RF2
      - A restart in mid-traffic brought block lock in the middle of a frame.
        The frame's remaining data blocks were counted as idle errors, so

@@ -74,6 +74,8 @@ scratch.evalTclString(f"detailed_route -output_drc {eco}/rf1_route_drc.rpt "
 unrouted = [name for name in changed if block.findNet(name).getWire() is None]
 if unrouted:
     fail(f"no wires on {' '.join(unrouted)}")
+if os.path.getsize(f"{eco}/rf1_route_drc.rpt") > 0:
+    fail(f"the router left violations, see {eco}/rf1_route_drc.rpt")
 
 # Copy into the edited database
 # The wires go over as the scratch database's DEF statements, encoded as the
