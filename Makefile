@@ -396,7 +396,7 @@ signoff_base: $(BUILD)/results/final.gds
 # The change itself is metal-only (eco/rf1_edit.tcl), its nets are routed
 # alone with every other wire held (eco/rf1_route.py), and the patched RTL is
 # synthesised with the flow's settings for the equivalence checks.
-.PHONY: eco1_source eco1_synth eco1 eco1_bench eco1_signoff eco1_handoff eco1_picture model_long_run
+.PHONY: eco1_source eco1_synth eco1 eco1_bench eco1_signoff eco1_handoff eco1_picture eco1_compare model_long_run
 ECO1 = build/eco1
 ECO1_SOURCE = $(ECO1)/src
 ECO1_CONFIG = signoff/edenton_trg_eco1.toml
@@ -447,6 +447,19 @@ eco1_signoff: $(ECO1)/results/final.gds $(ECO1)/1_synth.v
 	    RTL_FILES=$(ECO1_SOURCE)/files.f CHECK_DB=$(ECO1)/results/final.odb CHECK_SPEF=$(ECO1)/results/final.spef \
 	    SCAN_NETLIST=$(ECO1)/results/final.v LOOP_NETLIST=$(ECO1)/results/final.v IDLE_RUN=build/signoff/eco1
 	test "$$(cat build/signoff/eco1.status)" = 0
+
+# Clock arrivals and worst paths of the ECO's database against release 1.2's,
+# from both sign-off runs: make eco1_compare BEFORE_REPORT=.../report.json
+BEFORE_REPORT ?= build/signoff/full/report.json
+ARRIVALS = $(ECO1_ENV) timeout 1200 $(CHECK_OPENROAD) eco/rf1_arrivals.tcl
+eco1_compare:
+	mkdir -p $(ECO1)/reports
+	DATABASE=$(abspath $(BUILD))/10_final.odb SPEF=$(abspath $(BUILD))/results/final.spef \
+	    OUT=$(abspath $(ECO1))/reports/rf1_arrivals_before.csv $(ARRIVALS)
+	DATABASE=$(abspath $(ECO1))/10_final.odb SPEF=$(abspath $(ECO1))/results/final.spef \
+	    OUT=$(abspath $(ECO1))/reports/rf1_arrivals_after.csv $(ARRIVALS)
+	python3 eco/rf1_compare.py $(ECO1)/reports/rf1_arrivals_before.csv $(ECO1)/reports/rf1_arrivals_after.csv \
+	    $(BEFORE_REPORT) build/signoff/eco1/report.json | tee $(ECO1)/reports/rf1_compare.rpt
 
 # Hand-off views of the ECO's database: make eco1_handoff RUN=r16
 eco1_handoff:
