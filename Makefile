@@ -403,7 +403,7 @@ ECO1_CONFIG = signoff/edenton_trg_eco1.toml
 ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(RTL))
 ECO1_ENV = BUILD=$(abspath $(ECO1)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR)
 INPUTS_eco1_source = $(RTL) rtl/files.f $(sort $(wildcard tb/*.sv model/*.py)) eco/rf1.patch
-INPUTS_eco1 = eco/rf1_edit.tcl eco/rf1_route.py eco/rf1_final.tcl flow/settings.tcl flow/stage_report.tcl \
+INPUTS_eco1 = eco/rf1_edit.tcl eco/rf1_route.py eco/rf1_shapes.py eco/rf1_final.tcl flow/settings.tcl flow/stage_report.tcl \
 	constraints/func.sdc
 
 eco1_source: $(ECO1_SOURCE)/files.f

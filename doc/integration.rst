@@ -1094,6 +1094,10 @@ is a sink of the tree as built, and its ``QN`` is open. The netlist and the
 LEF carry them like any other cell, and the specification's floorplan
 section derives their number and mix.
 
+ECO 1 (release 1.3) used two of them, ``spare_ch0_1_8`` (``AO22x1``) and
+``spare_ch1_1_9`` (``OA21x2``), whose inputs left the tie net and which are
+no longer ``dont_touch``. 194 spare cells remain.
+
 
 Orientation
 -----------
@@ -1313,24 +1317,15 @@ SDCs is unchanged.
 Open items
 ----------
 
-These items stay open for release 1.2.
+These items stay open for release 1.3.
 
-.. list-table:: Open items for release 1.2
+.. list-table:: Open items for release 1.3
    :header-rows: 1
    :widths: 18 36 46
 
    * - Item
      - Figure
      - Cause
-   * - stamp accuracy with ``PRE_ADAPT`` set (design review RF1)
-     - lock point 171 units of 1/256 sample from the symbol time, 229 at
-       worst, against the stamp tolerance of 128 units (long model run,
-       ``python3 model/long_run.py --pre-adapt``, 3 LSB of detector bias)
-     - An adapting precursor tap lowers the detector's gain about fourfold,
-       so a small detector bias moves the lock point while the decisions
-       stay free of errors. The tolerance is stated for ``PRE_ADAPT``
-       clear, and software should keep ``PRE_ADAPT`` (``CTRL`` bit 5) clear
-       while stamps matter. The RTL does not enforce it.
    * - nominal ``clk_smp`` tree
      - 246.9 ps at SS against the plan's 250 ps (run r13)
      - The tree was shortened to meet the plan (SLVT root cells, one root

@@ -198,6 +198,14 @@ has the time ``2048 * C`` for its sample 0, and the testbench converts the
 reference model's stamps, which count from sample 0 of the test case, with
 that ``C``.
 
+A trigger stamp agrees with the reference model's symbol time within 128
+units of 1/256 sample at 1000BASE-T1 and within 512 units at 100BASE-T1. At
+1000BASE-T1 this holds with ``PRE_ADAPT`` set as well as clear, for a
+phase-detector bias of up to 3 LSB either way, because the adapting
+precursor tap stays in the aligned block of 64 values that holds its
+written value (``CTRL``). Software that writes tap 0 picks the block, and
+the tap trims only inside it.
+
 
 AHB-Lite slave
 --------------

@@ -9,7 +9,9 @@ import klayout.db as kdb
 import odb
 
 sys.path.insert(0, os.path.join(os.environ["PROJECT_DIR"], "scripts", "layout_picture"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from drawing import save_picture  # noqa: E402
+from rf1_shapes import wire_shapes  # noqa: E402
 
 COLOURS = {"M1": 0x8c8c8c, "M2": 0x1f77b4, "M3": 0xd62728, "M4": 0x2ca02c, "M5": 0x9467bd,
            "M6": 0xff7f0e, "M7": 0x17becf}
@@ -41,19 +43,13 @@ for channel in (0, 1):
         wire = net.getWire()
         if wire is None:
             sys.exit(f"rf1_picture: {net.getName()} has no wire")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                item = shape.shape
-                rectangle = kdb.Box(item.xMin(), item.yMin(), item.xMax(), item.yMax())
-                if item.isVia():
-                    top.shapes(vias).insert(rectangle)
-                elif item.getTechLayer().getName() in layers:
-                    top.shapes(layers[item.getTechLayer().getName()]).insert(rectangle)
-                box += rectangle
+        for item in wire_shapes(wire):
+            rectangle = kdb.Box(item.xMin(), item.yMin(), item.xMax(), item.yMax())
+            if item.isVia():
+                top.shapes(vias).insert(rectangle)
+            elif item.getTechLayer().getName() in layers:
+                top.shapes(layers[item.getTechLayer().getName()]).insert(rectangle)
+            box += rectangle
     box = box.enlarged(MARGIN, MARGIN)
 
     # Cells in the site

@@ -12,6 +12,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from rf1_shapes import wire_shapes  # noqa: E402
+
 eco = os.environ["BUILD"]
 threads = int(os.environ["ECO_THREADS"])
 
@@ -43,21 +46,15 @@ for net in block.getNets():
     wire = net.getWire()
     if wire is not None:
         swire = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        shape = odb.dbWirePathShape()
-        while paths.getNextPath(path):
-            while paths.getNextShape(shape):
-                box = shape.shape
-                if box.isVia():
-                    via = box.getTechVia() if box.getTechVia() is not None else box.getVia()
-                    x, y = box.getViaXY()
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-                else:
-                    odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(),
-                                      box.xMax(), box.yMax(), "NONE")
-                boxes += 1
+        for box in wire_shapes(wire):
+            if box.isVia():
+                via = box.getTechVia() if box.getTechVia() is not None else box.getVia()
+                x, y = box.getViaXY()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(swire, box.getTechLayer(), box.xMin(), box.yMin(),
+                                  box.xMax(), box.yMax(), "NONE")
+            boxes += 1
         odb.dbWire_destroy(wire)
     net.clearGuides()
     net.setSpecial()
