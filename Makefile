@@ -403,7 +403,7 @@ ECO1_CONFIG = signoff/edenton_trg_eco1.toml
 ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(RTL))
 ECO1_ENV = BUILD=$(abspath $(ECO1)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR)
 INPUTS_eco1_source = $(RTL) rtl/files.f $(sort $(wildcard tb/*.sv model/*.py)) eco/rf1.patch
-INPUTS_eco1 = eco/rf1_edit.tcl eco/rf1_route.py eco/rf1_shapes.py eco/rf1_final.tcl flow/settings.tcl flow/stage_report.tcl \
+INPUTS_eco1 = eco/rf1_edit.tcl eco/rf1_route.py eco/rf1_check.tcl eco/rf1_shapes.py eco/rf1_final.tcl flow/settings.tcl flow/stage_report.tcl \
 	constraints/func.sdc
 
 eco1_source: $(ECO1_SOURCE)/files.f
@@ -425,10 +425,14 @@ $(ECO1)/1_synth.v: $(ECO1_SOURCE)/files.f $(STAMPS)/synth.sha
 $(ECO1)/results/final.odb: $(BUILD)/10_final.odb $(STAMPS)/eco1.sha
 	mkdir -p $(ECO1)
 	ECO_START=$(abspath $(BUILD))/10_final.odb $(ECO1_ENV) $(OPENROAD) -log $(ECO1)/rf1_edit.log eco/rf1_edit.tcl
-	ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(NUM_CORES) $(ECO1_ENV) \
-	    openroad -python -no_init -no_splash -exit -threads $(NUM_CORES) eco/rf1_route.py > $(ECO1)/rf1_route.log 2>&1 \
-	    || { tail -n 20 $(ECO1)/rf1_route.log; exit 1; }
-	grep '^rf1_route' $(ECO1)/rf1_route.log
+	for attempt in 1 2 3 4; do \
+	    ECO_ATTEMPT=$$attempt ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(NUM_CORES) $(ECO1_ENV) \
+	        openroad -python -no_init -no_splash -exit -threads $(NUM_CORES) eco/rf1_route.py \
+	        > $(ECO1)/rf1_route_$$attempt.log 2>&1 || { tail -n 20 $(ECO1)/rf1_route_$$attempt.log; exit 1; }; \
+	    grep '^rf1_route' $(ECO1)/rf1_route_$$attempt.log; \
+	    grep -q '^rf1_route: attempt [0-9]* clean' $(ECO1)/rf1_route_$$attempt.log && break; \
+	    test $$attempt -lt 4 || { echo "rf1_route: markers on the changed nets after 4 attempts"; exit 1; }; \
+	done
 	$(ECO1_ENV) $(OPENROAD) -log $(ECO1)/rf1_final.log eco/rf1_final.tcl
 
 $(ECO1)/results/final.gds: $(ECO1)/results/final.odb

@@ -3,7 +3,10 @@ import odb
 
 
 def wire_shapes(wire):
-    """Each segment, via and patch of the wire as a dbShape."""
+    """Each segment, via and patch of the wire as a dbShape.
+
+    The same dbShape is filled in for every item, so read it before the next.
+    """
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
