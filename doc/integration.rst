@@ -9,7 +9,10 @@ and the port budgets below are what the chip has to meet at those pins.
 
 The figures come from run r13, the run of release 1.2, a ``make signoff``
 from an empty build folder that gave SIGNOFF PASS with every own check
-passing (`Changes from release 1.1`_). The supply pins were read from run
+passing (`Changes from release 1.1`_). Run r15 rebuilt release 1.2 to the
+same databases. Release 1.3 (run r16) is a metal-only ECO on that layout,
+and its views match release 1.2's in every figure below, as `Changes from
+release 1.2`_ shows. The supply pins were read from run
 r7's abstract LEF, and its size is unchanged since then. Each table names
 the run and the tool behind its figures. Limits are the
 specification's (:doc:`specification`, Targets), and the ports and registers
@@ -1216,6 +1219,55 @@ counts standard cells only.
    * - static IR drop
      - ``VDD`` 1.20%, ``VSS`` 1.14%, with 4.3 to 5.9 mW in each macro
      - sign-off
+
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is a metal-only ECO on release 1.2's layout (design review RF1,
+run r16). With ``PRE_ADAPT`` set, the adapting precursor tap now stays in
+the aligned block of 64 values that holds its written value, so the stamps
+keep their tolerance of 128 units with ``PRE_ADAPT`` set too
+(:doc:`interface`, time stamps and ``CTRL``). Software no longer needs to
+keep ``PRE_ADAPT`` clear while stamps matter.
+
+In each channel one spare cell beside the equalizer was joined to the
+precursor tap's step logic (`Spare cells`_), and eight nets were routed
+again with every other wire held. No cell was added, removed, moved or
+resized, and the sign-off command's frozen check confirms that the ports,
+the pins and their order, the outline, the placement, the clock tree and
+every layer up to the first metal are release 1.2's. The power grid and the
+supply pins are untouched, and the abstract LEF is byte-equal to release
+1.2's.
+
+.. list-table:: Hand-off views against release 1.2 (run r16 against run r15,
+   ``make eco1_handoff`` and ``make handoff``)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Change
+   * - ``edenton_trg.lef``, ``skew_schedule``
+     - none (same SHA-256)
+   * - ``edenton_trg.gds``, ``edenton_trg.v``, ``edenton_trg.spef``
+     - new: the two spare cells' connections and the eight nets' wires and
+       parasitics
+   * - the four Liberty views
+     - new files, and no timing table moved by more than 0.02 ps
+       (``scripts/handoff/lib_compare.py`` over 2,577 tables in ``func``
+       and 2,568 in ``shift``)
+   * - the four SDCs
+     - the reference register of ``clk_smp`` (``func``) and of
+       ``scan_clk`` (``shift``) is now another register whose arrival lies
+       within 0.2 ps of the old one's, so every port budget is the same
+
+The port timing of release 1.2 (`Port budgets`_) therefore stands
+unchanged, and a chip that integrated release 1.2 needs only the new GDS,
+netlist and SPEF for its own sign-off.
+The clock arrivals at the 11,327 register and macro clock pins moved by at
+most 0.05 ps at SS and FF, and every worst path of the sign-off command is
+the same path as in release 1.2, with its slack within 0.3 ps (``make
+eco1_compare``, run record r16).
 
 
 Changes from release 1.1

@@ -241,3 +241,25 @@ are typical-only, so every figure that rests on them is an estimate.
      - 77,257 (global route)
      - 10,902 (global route)
      - :doc:`r13_release_1_2`
+   * - r15
+     - commit 7c41220, empty build folder, 7 threads
+     - GDS and sign-off, SIGNOFF PASS; every own check passes; every database equal to r13's
+     - +37.2
+     - 0
+     - +7.0 (SS shift)
+     - 0
+     - 0
+     - 77,724
+     - 10,927
+     - :doc:`r15_rebuild_1_2`
+   * - r16
+     - commit 0895124, ECO 1 on r15's build, 7 threads
+     - ECO 1 (two spare cells, eight nets), GDS and sign-off of its configuration, SIGNOFF PASS; every own check passes
+     - +37.2
+     - 0
+     - +6.9 (SS shift)
+     - not run (eight nets routed alone)
+     - 0
+     - 77,724
+     - 10,927
+     - :doc:`r16_eco1_release_1_3`

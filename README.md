@@ -10,34 +10,98 @@ on `clk_acq`. Configuration is AHB-Lite on `hclk`. The block is one flat hard
 macro in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) with 16 SRAM macros.
 `doc/integration.rst` is written for the engineer who places the two copies.
 
-![Routed layout of run r13, cells shaded by unit](doc/layout.png)
+![Routed layout of release 1.3 (run r16), cells shaded by unit](doc/layout.png)
 
-The picture is the final database of run r13 (`make picture`), each cell
-shaded by its unit as the legend shows. Channel 0 has the south half and
-channel 1 the north half, each with its eight macros along its outer edge.
-The data flows from the ADC pins at the west end of the midline through the
-capture, interpolator and equalizer in the west half to the decoders and
-frame match in the middle and the history and record FIFOs at the east end,
-where the trigger pins are. Synthesis is flat, so a gate takes the unit of
-the registers that it drives (`scripts/layout_picture/unit_cells.tcl`).
-`doc/layout_spares.png` marks the 14 spare-cell clusters in the same
-database.
+The picture is the final database of run r16, release 1.3 (`make
+eco1_picture`), each cell shaded by its unit as the legend shows. Channel 0
+has the south half and channel 1 the north half, each with its eight macros
+along its outer edge. The data flows from the ADC pins at the west end of
+the midline through the capture, interpolator and equalizer in the west half
+to the decoders and frame match in the middle and the history and record
+FIFOs at the east end, where the trigger pins are. Synthesis is flat, so a
+gate takes the unit of the registers that it drives
+(`scripts/layout_picture/unit_cells.tcl`). `doc/layout_spares.png` marks
+the 14 spare-cell clusters, and `doc/layout_eco1.png` shows the two sites of
+ECO 1 with the reconnected spare cell and the changed wires.
 
 ## Release
 
-Release 1.2 is commit 9d44033. At that commit `signoff run
-signoff/edenton_trg.toml --release -j 7` on the build of run r13 gave
-`SIGNOFF PASS edenton_trg: 29 passed` (not applicable: frozen, antenna, rebuilt, levels and faults), with the lock check passing, the record check passing against r13's figures (18 of 18) and the mutants check at 28 of 30 and 17 of 20 (survivors 25, 29, 91, 92 and 103). Run r13 (`make signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7`
-from a clean clone of commit f302c5f with an empty build folder) ended in
-`SIGNOFF PASS edenton_trg: 27 passed`, and every own check passed, the clock
-check included. **The block is signed off** at the targets below. The later
-commits change only the documents, the run records, the hand-off manifest
-and the pending list, which commit 930a228 emptied of release 1.1's skew
-miss. Releases are named by commit, and the
-repository carries no tags. Release 1.1 was commit 88536fc and release 1.0
-commit 18e8f45.
+Release 1.3 is the commit that adds run r16's record to `runs/signoff.csv`.
+It is release 1.2's layout with ECO 1, a metal-only fix for design review
+RF1 (below). Run r16
+(`make eco1_signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7` in a clean clone
+of commit 0895124, on the build of run r15) ended in `SIGNOFF PASS
+edenton_trg_eco1: 29 passed`, and every own check passed on the ECO's
+database, netlist and patched RTL. Run r15 rebuilt release 1.2 (`make
+signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7` in a clean clone of commit
+7c41220 with an empty build folder) to `SIGNOFF PASS edenton_trg: 28
+passed`, with every own check passing, and to databases byte-equal to
+release 1.2's run r13. **The block is signed off** at the targets below,
+in both configurations. The later commits change only the documents, the
+run records and the hand-off manifest. Releases are named by commit, and
+the repository carries no tags. Release 1.2 was commit 9d44033, release
+1.1 commit 88536fc and release 1.0 commit 18e8f45.
 
-### Changes from release 1.1
+
+### Changes from release 1.2
+
+Release 1.3 fixes design review RF1 as a functional ECO on release 1.2's
+routed database, so that chip integration takes new views with nothing
+moved. Ports, pins, their order, the outline, the power grid, the supply
+pins, the placement and the clock tree are release 1.2's.
+
+- **The fix.** With `PRE_ADAPT` set, the adapting precursor tap walked away
+  from the value that software wrote, and a detector bias of 3 LSB moved
+  the lock point past the stamp tolerance of 128 units (229 units at worst
+  in the long model run). Tap 0 now steps only inside the aligned block of
+  64 values that holds its written value: a step that would carry out of
+  or borrow into its low six bits is not taken. The specification
+  (Adaptation) derives the block from the room that it leaves in the
+  direction of the walk. A block of 128 leaves up to 127 steps and failed
+  at 138.6 units; a block of 64 leaves at most 63 and gave 102.5 units at
+  worst, with every test case free of decision errors and every test
+  channel's trim inside its block. A window around the written value would
+  serve as well but needs 16 new flops a channel; the block needs none.
+- **Metal-only.** The step logic already forms the carry out of the low
+  six bits for bit 6's next state. In each channel one spare cell (an
+  `AO22` used as an OR in channel 0, an `OA21` used as an AND in channel 1,
+  as synthesis left the polarities) adds that carry to the net that allows
+  tap 0 to step (`eco/rf1_edit.tcl`). No cell is added, removed, moved or
+  resized.
+- **Only the changed nets routed.** The eight changed nets are routed in a
+  scratch database in which every other net is held as fixed shapes, and
+  their wires are copied into the edited database (`eco/rf1_route.py`), so
+  no other wire moves. The frozen check counts 8 nets rerouted and no base
+  layer changed. The router does not hold a new wire to the corner spacing
+  of such fixed shapes, and a trial's sign-off routing check found two
+  corner-spacing markers between new and held wires. Each attempt is now
+  checked with the router's own checker on the edited database, where the
+  held wires are ordinary nets, and a marker becomes a small obstruction
+  for the next attempt. In run r16 the first attempt had three markers and
+  the second none.
+- **Sources as a patch.** `rtl/`, the flow's stages, `design.json` and
+  `signoff/edenton_trg.toml` are release 1.2's, so `make` still rebuilds
+  1.2 and its sign-off. `eco/rf1.patch` changes the RTL, the testbench's
+  `lock_adapt` run and the receiver model, and `make` applies it to a copy
+  in `build/eco1/src`, which the ECO's design file (`eco/design.json`) and
+  sign-off configuration (`signoff/edenton_trg_eco1.toml`) name. The
+  patched RTL is synthesised with the flow's settings for `equiv`.
+- **Tests that fail on 1.2.** The `lock_adapt` run drives tap 0 against
+  both edges of its block and reads it back. On the 1.2 RTL it reads
+  0x0596 where the bound is 0xFFBF. `make model_long_run` shows the
+  released model missing the stamp tolerance at +3 and -3 LSB (229.4 and
+  162.1 units) and the patched one keeping it (49.5 and 87.3).
+- **Repeat.** Run r15 rebuilt release 1.2 from a clean clone at seven
+  threads. Every database from synthesis through detailed route, the three
+  ECO rounds and the final database is byte-equal to run r13's, and so are
+  the DEF and the netlist. The SPEF differs in its date line and the GDS in
+  its time stamps only. Of the hand-off views, the LEF, the netlist, the
+  skew schedule and three Liberty views are byte-equal, the SDCs differ in
+  the run named in their first line, and the FF `func` view lists two
+  timing groups of `acq_rst_n` in the other order (`runs/r15_rebuild_1_2.rst`).
+  The release needed no 1.2.1, and ECO 1 starts from r15's final database.
+
+### Changes in release 1.2, from release 1.1
 
 Release 1.1 passed the sign-off command but missed the skew target of 80 ps
 in the own clock check (`clk_smp` 87.4 ps and `clk_acq` 94.8 ps at SS in run
@@ -127,34 +191,33 @@ outline, and these changes:
 
 ## Targets and results
 
-Run r13 is `make signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7` on a clean
-clone of commit f302c5f with an empty build folder
-(`runs/r13_release_1_2.rst`). It gave `SIGNOFF PASS edenton_trg: 27
-passed`, and every own check passed. The lock check was not applicable in
-that clone, which lies outside the project folder; the release run, from a
-clone inside it, passed it. The figures below come from run r13, and
-`runs/signoff.csv` is its record.
+Run r16 gives the figures below, on the ECO's final database
+(`runs/r16_eco1_release_1_3.rst`); `runs/signoff.csv` holds its record
+beside run r15's for release 1.2. Every figure equals release 1.2's (run
+r13) within 0.3 ps or the last digit shown.
 
-| Target | Limit | Measured (run r13) | Source |
+| Target | Limit | Measured (run r16) | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | func +37.2 ps at SS (+243.8 TT, +293.5 FF); shift +4115.1 ps; TNS 0 | sign-off |
-| Hold at SS and FF, both modes | slack >= 0 | func +25.3 SS, +16.4 TT, +9.8 FF; shift +7.0 SS, +10.9 TT, +10.0 FF (ps, removal included); TNS 0 | sign-off |
-| Timing-recovery loop latency at 750 MBd | at most 14 cycles | 12 cycles on the RTL and on the final netlist | `make loop_latency loop_latency_netlist` |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | func +37.2 ps at SS (+243.8 TT, +293.4 FF); shift +4115.0 ps; TNS 0 | sign-off |
+| Hold at SS and FF, both modes | slack >= 0 | func +25.4 SS, +16.4 TT, +9.8 FF; shift +6.9 SS, +11.1 TT, +10.0 FF (ps, removal included); TNS 0 | sign-off |
+| Timing-recovery loop latency at 750 MBd | at most 14 cycles | 12 cycles on the patched RTL and on the final netlist | `make loop_latency loop_latency_netlist` |
 | Symbol rate, workload at 750 MBd + 100 ppm | at least 750 MBd | 750.09 MBd | sign-off (bench) |
+| Stamp accuracy at 1000BASE-T1, also with `PRE_ADAPT` set and 3 LSB of detector bias | within 128 units of 1/256 sample | 102.5 units at worst with the block's edge as far as it can be, 90.5 in the long-run channel's own block (release 1.2: 229.4) | `make model_long_run`, specification (Adaptation) |
 | `clk_smp` insertion at every flop | at most 350 ps | 263.3 ps SS, 204.0 ps TT, 174.0 ps FF, with the SDC's derates | `make clock_check` |
-| Nominal `clk_smp` tree (plan, design review DR8) | at most 250 ps at SS | 246.9 ps mean at the unscheduled flops with the SDC's derates, 235.1 ps without | `make clock_check` |
+| Nominal `clk_smp` tree (plan, design review DR8) | at most 250 ps at SS | 246.9 ps mean at the unscheduled flops with the SDC's derates | `make clock_check` |
 | Skew among unscheduled flops | at most 80 ps | `clk_smp` 34.1 / 27.9 / 25.9 ps, `clk_acq` 18.3 / 16.2 / 15.6 ps, `hclk` 7.0 / 6.8 / 7.0 ps (SS / TT / FF) | `make clock_check` |
 | Scheduled offsets | within 100 ps of nominal | -16.5 to +7.9 ps at SS, at most +12.3 ps at FF (`flow/skew_schedule`) | `make clock_check` |
 | Hold buffers | at most 10% of std-cell area | 2.40% (3,598 cells, 262.3 um²) | `make hold_area` |
 | Idle std-cell power | at most 15% of full load | 6.94% (2.402 of 34.633 mW) | `make idle_power` |
 | SLVT share | at most 32% of cells | 5.80% (4,510 of 77,724 cells) | `make vt_mix` |
-| Outline | rectangle 1.2:1 at 52% starting utilization, die at most 42,256 um² | die 225.180 x 187.650 um (42,255.0 um²), core 222.588 x 185.490 um (41,287.8 um²), unchanged from 1.0 | sign-off (goal `die_area_um2`) |
+| Outline | rectangle 1.2:1 at 52% starting utilization, die at most 42,256 um² | die 225.180 x 187.650 um (42,255.0 um²), core 222.588 x 185.490 um (41,287.8 um²), unchanged from 1.0 | sign-off (goal `die_area_um2`, frozen `outline`) |
 | Signal layers | M1 to M7, M8 and M9 for power | no net above M7, supply pins on M9 | sign-off (routing) |
 | Static IR drop | at most 2.5% per rail | VDD 1.20% (8.39 mV), VSS 1.14% (7.98 mV) | sign-off |
 | Slew, capacitance, fanout | the kit's limits (slew 320 ps) | worst slew 299.8 ps at SS, 296.4 ps at FF | sign-off |
 | DRC, LVS | clean | DRC passes (no marker beyond the stock blocks' rule classes), LVS passes, 0 router violations | sign-off |
 | Scan | 16 chains | 16 chains, 11,257 flops, shifted through in simulation | `make scan_shift` |
-| Size | about 50,000 placed instances in the mission; about 78,000 in the corrected plan (specification, Size) | 77,724 placed cells, 73,031 after synthesis | sign-off |
+| Size | about 50,000 placed instances in the mission; about 78,000 in the corrected plan (specification, Size) | 77,724 placed cells, 72,994 after synthesis of the patched RTL | sign-off |
+| ECO 1 (own goals) | no cell added, removed, moved or resized; at most 8 nets rerouted | 0, 0, 0, 0; 8 nets | sign-off (frozen, goals) |
 
 The power, IR drop and every timing figure through an SRAM rest on the
 macros' typical-only views, so they are estimates (`doc/integration.rst`).
@@ -163,55 +226,62 @@ Power on the workload at TT is 123.2 mW.
 ## What is closed and what is open
 
 Closed: the specification, the interface and the design review (RF3
-closed in 1.1); the reference model and the generated link cases; the full
+closed in 1.1, RF1 in 1.3, and the findings ER1 to ER5 of the reviewed ECO
+plan covered); the reference model and the generated link cases; the full
 RTL with every unit and all 16 macros; the testbench with twelve runs, with
 coverage at 97.8% of lines and 96.4% of branches; the constraints for `func`
 and `shift`; the flow from synthesis to the GDS, repeatable at a fixed
-thread count through global route (runs r11 and r12, r13 and r14); sign-off in both modes at SS, TT and FF from a
-full rebuild (run r13); every own check, each seen to fail on its bad input;
-the clock skew target, met at its cause; the spare cells; the hand-off views
+thread count through every stage and database (runs r13 and r15); sign-off
+in both modes at SS, TT and FF from a full rebuild (runs r13 and r15) and
+of the ECO on it (run r16); every own check, each seen to fail on its bad
+input; the clock skew target, met at its cause; the spare cells; a
+metal-only ECO flow that routes only the changed nets; the hand-off views
 and the integration notes.
 
-Open for release 1.2:
+Open for release 1.3:
 
-- With `PRE_ADAPT` set, a small detector bias moves the stamps past their
-  tolerance in the long model run: lock point 171 units of 1/256 sample
-  from the symbol time against a tolerance of 128 (design review RF1).
-  Software must keep `PRE_ADAPT` clear while stamps matter. The RTL does
-  not enforce it.
-- Mutants 25, 29, 91, 92 and 103 survive the mutants check. 25, 29 and 103
-  are caught by assertions in the RTL, which the check leaves out; 91 and
-  92 change no reachable output (`tb/README.rst`).
+- Mutants 25, 29, 91, 92 and 103 survive the mutants check, in both
+  configurations. 25, 29 and 103 are caught by assertions in the RTL, which
+  the check leaves out; 91 and 92 change no reachable output
+  (`tb/README.rst`).
+- The block of 64 leaves one test channel (the 750 MBd bench cases) only 2
+  steps of trim above its settled tap, and only a constant detector bias of
+  up to 3 LSB, on one channel, was run long (specification, Adaptation). The
+  `lock_adapt` run checks the bound on negative written values only, on a
+  constant input, and reads the tap about every 35 cycles.
 - The nominal `clk_smp` tree is 246.9 ps at SS against the plan's 250 ps.
 - The low-density areas of the logic band stay (specification, Floorplan).
-- The ECO's three rounds still take 1 h 41 min for 166 hold buffers, since
-  each round's detailed route passes over the whole block (about 10
-  minutes an iteration, three or four iterations).
-- Detailed route, the ECO and the GDS have not yet been built twice to show
-  that they repeat (run r14 was stopped by the kernel for lack of memory).
+- The flow's ECO rounds still take 1 h 43 min for 166 hold buffers, since
+  each round's detailed route passes over the whole block. ECO 1 routes
+  only its nets and took 6 minutes; the flow's hold rounds do not use that
+  method yet.
 - The tree builder's own clustering makes some leaves about 55 um wide, and
   the latest flops of both clocks sit on such leaves. It is left alone while
   the skew has 46 ps of room.
+- One `make signoff` from a clean checkout that builds release 1.2 and then
+  ECO 1 was not run as a single run: r15 ran the release 1.2 part before
+  the ECO's stages existed, and r16 ran `make eco1_signoff` on r15's build.
+  `make signoff` now runs both parts in that order.
+- `eco/rf1_final.tcl` repeats the view writing of `flow/final.tcl`, whose
+  flow stage stays frozen with release 1.2.
 
 The block is one flat level, so there is no timing across a hierarchy to
 add: sign-off's own timing of the flat layout is the flat timing.
 
 RTL freeze stands at commit 2a30126, the last change to `rtl/` (release
-1.1); release 1.2 changes no RTL. The outline is unchanged: a die of 225.180
-x 187.650 um (42,255.0 um²) around a core of 222.588 x 185.490 um (41,287.8
-um²).
+1.1). Release 1.3 changes the RTL only through `eco/rf1.patch`. The outline
+is unchanged: a die of 225.180 x 187.650 um (42,255.0 um²) around a core of
+222.588 x 185.490 um (41,287.8 um²).
 
 ## Hand-off
 
-`make handoff RUN=r13` on the build of a `make signoff` writes
-`build/handoff/`. It holds the GDS, the abstract LEF, the scan-inserted
-netlist and its SPEF, a Liberty timing view and a stand-alone SDC for each
-mode (`func`, `shift`) at SS and FF, the skew schedule, the integration
-notes and a `MANIFEST` with each file's size, SHA-256, run and commit.
-`runs/r13_handoff_MANIFEST` is the manifest of the release hand-off,
-written from run r13's build at commit 930a228, which carries the 1.2
-integration notes, and a rebuild can be checked against its sizes and
-SHA-256 sums (GDS 102,016,490 bytes, netlist 9,645,034, SPEF 118,470,555). `doc/integration.rst` (Changes from release 1.1) says which
+`make eco1_handoff RUN=r16` writes `build/eco1_handoff/` from the ECO's
+final database, as `make handoff RUN=r13` did for release 1.2 from the
+flow's. It holds the GDS, the abstract LEF, the scan-inserted netlist and
+its SPEF, a Liberty timing view and a stand-alone SDC for each mode
+(`func`, `shift`) at SS and FF, the skew schedule, the integration notes and
+a `MANIFEST` with each file's size, SHA-256, run and commit.
+`doc/integration.rst` (Changes from release 1.2) says which
 views changed and how the port timing moved.
 
 ## Building and testing
@@ -220,28 +290,32 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs three branches side by side:
+It runs four branches side by side:
 
 - `signoff run signoff/edenton_trg.toml --only lock,design,bench,coverage,mutants`
   (coverage must reach 90% of lines and of branches),
+- `signoff run signoff/edenton_trg_eco1.toml --only lock,design,bench` on
+  the patched copy of the sources that `make eco1_source` writes,
 - the flow through scan stitching, then `signoff run --early` on the
   stitched database and `make check_floorplan` with its bad input, these
   three side by side,
 - the own checks on the RTL (four-state reset, loop latency), each with its
   bad input from `tests/cases`.
 
-The flow is the longest branch, mostly synthesis and placement, so the other
-two run at a lower priority. ORFS is always called with one job, because
+The flow is the longest branch, mostly synthesis and placement, so the
+others run at a lower priority. ORFS is always called with one job, because
 under a parallel make it would run the synthesis twice. `.ci/run` makes a
 fresh build folder under `TMPDIR` for every run, refuses a checkout that
 already has `build/`, and checks for every tool that `make ci` uses. At commit
 0926f79 it passed in about 17 minutes, with an empty HOME, beside the
-release run and the own checks of run r11. A kept build folder takes a few minutes, since each stage is
-stamped by the content of its inputs.
+release run and the own checks of run r11, and at commit 36d4bb3, with the
+ECO's branch, in 14 minutes beside run r15's ECO rounds. A kept build folder takes a few
+minutes, since each stage is stamped by the content of its inputs.
 
-`make signoff` rebuilds every stage from synthesis to the GDS, runs the
-whole sign-off command, then the own checks on the final database and
-netlist, and ends on the sign-off verdict. It took 3 h 23 min on
+`make signoff` rebuilds every stage of release 1.2 from synthesis to the
+GDS, runs the whole sign-off command and the own checks on its final
+database and netlist (`make signoff_base`), and then does the same for
+ECO 1 on that database (`make eco1_signoff`). It ends on both verdicts. It took 3 h 23 min on
 seven threads in run r9, 3 h 27 min to the GDS in run r11, whose ECO
 route needed three attempts in its func round, and 2 h 59 min to the GDS in
 run r13, of which the ECO took 1 h 41 min. A detailed route of this block holds up to 27 GB,
@@ -261,6 +335,18 @@ their databases in `build/flow` are:
 | ECO on the routed database: setup (sizing only) and hold in a func round, hold in a shift round, a last func round | `eco` | `9_eco_func.odb`, `9_eco.odb`, `9_eco_last.odb` |
 | fill, netlist, DEF, SPEF | `final` | `10_final.odb`, `results/` |
 | GDS, then the hand-off views | `gds`, `views` (`handoff`) | `results/final.gds`, `build/handoff` |
+
+ECO 1 has its stages in `build/eco1`, each redone when its inputs' content
+changes:
+
+| Stage | Target | Output |
+|---|---|---|
+| patched copy of the RTL, testbench and model (`eco/rf1.patch`) | `eco1_source` | `src/` |
+| synthesis of the patched RTL with the flow's settings, for `equiv` | `eco1_synth` | `1_synth.v` |
+| the spare cells joined to the tap's step logic (`eco/rf1_edit.tcl`) | `eco1` | `rf1_edit.odb`, `rf1_nets.txt` |
+| the changed nets routed alone, every other net held, then checked with the router's checker on the edited database (`eco/rf1_route.py`) | `eco1` | `rf1_route.odb` |
+| netlist, DEF, SPEF, GDS (`eco/rf1_final.tcl`) | `eco1` | `10_final.odb`, `results/` |
+| hand-off views | `eco1_handoff` | `build/eco1_handoff` |
 
 `make handoff RUN=r13` writes what chip integration takes into
 `build/handoff`, from the final database and its results, and never rebuilds
@@ -287,7 +373,12 @@ input. Other targets are `make bench`, `make function`, `make early`,
 `model/`), `make picture` (the layout shaded by unit and the spare cells, 1,600 pixels wide), `make tree_picture` (a clock tree from the tree stage's report), `make empty_area` (the empty area of the rows in
 the picture's database) and `make size_table` (cells by unit, for the
 specification). `python3 model/long_run.py`
-runs the long receiver-model run with a detector bias.
+runs the long receiver-model run with a detector bias, and `make
+model_long_run` runs it at +3 and -3 LSB with `PRE_ADAPT` on the released
+and the patched model, which must miss and keep the stamp tolerance. `make
+eco1_compare` compares the ECO's clock arrivals and worst paths with
+release 1.2's, and `make eco1_picture` draws the ECO's database and its two
+changed sites.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in
@@ -308,6 +399,7 @@ outside the checkout.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | own checks, the hand-off manifest and check, the size table and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of the block and of ECO 1, the locked limits and the pending list |
+| `eco/` | ECO 1: the patch of RTL, testbench and model, its design file, and the edit, route, check and view scripts |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and run records |
