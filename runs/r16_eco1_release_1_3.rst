@@ -71,7 +71,12 @@ Sign-off
 
    SIGNOFF PASS edenton_trg_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The record check wrote the configuration's 16 figures to
+At the release commit 8c861f6, ``signoff run
+signoff/edenton_trg_eco1.toml --release -j 10`` on r16's build gave
+``SIGNOFF PASS edenton_trg_eco1: 30 passed`` (not applicable: antenna,
+rebuilt, levels, faults), with lock, record (18 of 18) and mutants passing.
+
+In r16 itself the record check wrote the configuration's 16 figures to
 ``runs/signoff.csv`` and compared none. The lock check passed. Every own
 check passed on the ECO's database and netlist, and the RTL checks on the
 patched copy: four-state reset 0 unknown samples, loop latency 12 cycles
@@ -162,7 +167,11 @@ new; no timing table of the four Liberty views moved by more than 0.02 ps
 (``scripts/handoff/lib_compare.py``, which reports 2,570 moved tables when
 given the SS and FF views, so it tells them apart); the SDCs name another
 reference register for ``clk_smp`` in ``func`` and ``scan_clk`` in
-``shift``, within 0.2 ps of the old one.
+``shift``, within 0.2 ps of the old one. A second ``make eco1_handoff
+RUN=r16`` at the release commit 8c861f6 (``runs/r16_handoff_MANIFEST``)
+wrote the same files but for the integration notes and the FF ``func``
+view, whose lines are the same in another order: the two timing groups of
+``acq_rst_n`` again, as between runs r13 and r15.
 
 Time
 ----

@@ -26,9 +26,13 @@ ECO 1 with the reconnected spare cell and the changed wires.
 
 ## Release
 
-Release 1.3 is the commit that adds run r16's record to `runs/signoff.csv`.
-It is release 1.2's layout with ECO 1, a metal-only fix for design review
-RF1 (below). Run r16
+Release 1.3 is commit 8c861f6. It is release 1.2's layout with ECO 1, a
+metal-only fix for design review RF1 (below). At that commit `signoff run
+signoff/edenton_trg_eco1.toml --release -j 10` on the build of run r16 gave
+`SIGNOFF PASS edenton_trg_eco1: 30 passed` (not applicable: antenna,
+rebuilt, levels and faults), with the lock check passing, the record check
+passing against r16's figures (18 of 18) and the mutants check at 28 of 30
+and 17 of 20 (survivors 25, 29, 91, 92 and 103). Run r16
 (`make eco1_signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7` in a clean clone
 of commit 0895124, on the build of run r15) ended in `SIGNOFF PASS
 edenton_trg_eco1: 29 passed`, and every own check passed on the ECO's
@@ -281,6 +285,12 @@ flow's. It holds the GDS, the abstract LEF, the scan-inserted netlist and
 its SPEF, a Liberty timing view and a stand-alone SDC for each mode
 (`func`, `shift`) at SS and FF, the skew schedule, the integration notes and
 a `MANIFEST` with each file's size, SHA-256, run and commit.
+`runs/r16_handoff_MANIFEST` is the manifest of the release hand-off, written
+from run r16's build at commit 8c861f6, which carries the 1.3 integration
+notes (GDS 102,020,094 bytes, netlist 9,645,109, SPEF 118,478,166; the
+abstract LEF is release 1.2's, byte for byte). `make handoff RUN=r13` on a
+build of release 1.2 still writes 1.2's views (`runs/r13_handoff_MANIFEST`,
+and `runs/r15_handoff_MANIFEST` from the rebuild).
 `doc/integration.rst` (Changes from release 1.2) says which
 views changed and how the port timing moved.
 
@@ -308,8 +318,9 @@ under a parallel make it would run the synthesis twice. `.ci/run` makes a
 fresh build folder under `TMPDIR` for every run, refuses a checkout that
 already has `build/`, and checks for every tool that `make ci` uses. At commit
 0926f79 it passed in about 17 minutes, with an empty HOME, beside the
-release run and the own checks of run r11, and at commit 36d4bb3, with the
-ECO's branch, in 14 minutes beside run r15's ECO rounds. A kept build folder takes a few
+release run and the own checks of run r11, and with the ECO's branch at
+commit 36d4bb3 in 14 minutes beside run r15's ECO rounds and at commit
+8c861f6 in 18 minutes beside the release run of 1.3. A kept build folder takes a few
 minutes, since each stage is stamped by the content of its inputs.
 
 `make signoff` rebuilds every stage of release 1.2 from synthesis to the
