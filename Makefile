@@ -12,9 +12,9 @@ OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE_ENV = BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR)
 
 .PHONY: flow synth scan floorplan pdn place check_floorplan FORCE
-.PHONY: ci ci-function ci-flow ci-scripts ci-eco1 bench function early cases unit
+.PHONY: ci ci-function ci-flow ci-scripts bench function early cases unit
 .PHONY: tree_picture four_state_reset loop_latency loop_latency_netlist check_bad_inputs check_floorplan_bad picture empty_area
-.PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views handoff scan_shift idle_power
+.PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views handoff scan_shift idle_power model_long_run
 
 flow: place
 
@@ -217,14 +217,10 @@ unit:
 # The flow is the longest branch, so the other two run at a lower priority,
 # which leaves synthesis and placement the larger share on a busy machine.
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-function ci-flow ci-scripts ci-eco1
+	$(MAKE) --no-print-directory -j 3 ci-function ci-flow ci-scripts
 
 ci-function:
 	nice -n 5 $(MAKE) --no-print-directory function
-
-# The ECO's configuration on its patched sources
-ci-eco1:
-	nice -n 5 $(MAKE) --no-print-directory eco1_bench
 
 # The three checks of the stitched database run side by side, each with its
 # output kept together. They start only once every stamp is settled, so the
@@ -340,7 +336,7 @@ check_own_bad_inputs:
 HANDOFF ?= $(dir $(BUILD))handoff
 HANDOFF_RESULTS = $(addprefix $(BUILD)/results/,final.gds final.v final.spef)
 
-ifneq ($(filter handoff views eco1_handoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff views,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
 $(error name the run for the hand-off manifest, for example RUN=r8)
 endif
@@ -374,132 +370,39 @@ handoff:
 views: $(BUILD)/results/final.gds
 	$(MAKE) --no-print-directory handoff
 
-# Full sign-off: every stage to GDS, the sign-off command and the own checks,
-# for release 1.2's design and then for the ECO on its database
+# Full sign-off: every stage to GDS, the sign-off command and the own checks
 # RECORD=1 renews runs/signoff.csv from this run's figures.
 # The own checks run whatever the verdict, which decides the target's status last.
-signoff:
-	$(MAKE) --no-print-directory signoff_base; echo $$? > build/signoff_base.status
-	$(MAKE) --no-print-directory eco1_signoff; echo $$? > build/eco1_signoff.status
-	test "$$(cat build/signoff_base.status)" = 0 -a "$$(cat build/eco1_signoff.status)" = 0
-
-signoff_base: $(BUILD)/results/final.gds
+signoff: $(BUILD)/results/final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
 	    echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs
 	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power check_own_bad_inputs
 	test "$$(cat build/signoff/full.status)" = 0
 
-# ECO 1: the fix for design review RF1 on release 1.2's routed database
-# eco/rf1.patch changes the RTL, the bench and the model, and make applies it
-# to a copy in build/eco1/src, so that the frozen design keeps its sources.
-# The change itself is metal-only (eco/rf1_edit.tcl), its nets are routed
-# alone with every other wire held (eco/rf1_route.py), and the patched RTL is
-# synthesised with the flow's settings for the equivalence checks.
-.PHONY: eco1_source eco1_synth eco1 eco1_bench eco1_signoff eco1_handoff eco1_picture eco1_compare model_long_run
-ECO1 = build/eco1
-ECO1_SOURCE = $(ECO1)/src
-ECO1_CONFIG = signoff/edenton_trg_eco1.toml
-ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(RTL))
-ECO1_ENV = BUILD=$(abspath $(ECO1)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDIR)
-INPUTS_eco1_source = $(RTL) rtl/files.f $(sort $(wildcard tb/*.sv model/*.py)) eco/rf1.patch
-INPUTS_eco1 = eco/rf1_edit.tcl eco/rf1_route.py eco/rf1_check.tcl eco/rf1_shapes.py eco/rf1_final.tcl flow/settings.tcl flow/stage_report.tcl \
-	constraints/func.sdc
-
-eco1_source: $(ECO1_SOURCE)/files.f
-eco1_synth: $(ECO1)/1_synth.v
-eco1: $(ECO1)/results/final.gds
-
-$(ECO1_SOURCE)/files.f: $(STAMPS)/eco1_source.sha
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r rtl tb model $(ECO1_SOURCE)/
-	patch -d $(ECO1_SOURCE) -p1 --forward --no-backup-if-mismatch < eco/rf1.patch
-	sed 's|^rtl/|$(ECO1_SOURCE)/rtl/|' rtl/files.f > $@
-
-# The same synthesis as the flow's, in a work folder of its own
-$(ECO1)/1_synth.v: $(ECO1_SOURCE)/files.f $(STAMPS)/synth.sha
-	TMPDIR=/tmp $(ORFS) WORK_HOME=$(abspath $(ECO1))/orfs VERILOG_FILES="$(abspath $(ECO1_RTL))" clean_synth synth
-	cp $(abspath $(ECO1))/orfs/results/asap7/edenton_trg/base/1_2_yosys.v $@
-
-$(ECO1)/results/final.odb: $(BUILD)/10_final.odb $(STAMPS)/eco1.sha
-	mkdir -p $(ECO1)
-	ECO_START=$(abspath $(BUILD))/10_final.odb $(ECO1_ENV) $(OPENROAD) -log $(ECO1)/rf1_edit.log eco/rf1_edit.tcl
-	for attempt in 1 2 3 4; do \
-	    ECO_ATTEMPT=$$attempt ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(NUM_CORES) $(ECO1_ENV) \
-	        openroad -python -no_init -no_splash -exit -threads $(NUM_CORES) eco/rf1_route.py \
-	        > $(ECO1)/rf1_route_$$attempt.log 2>&1 || { tail -n 20 $(ECO1)/rf1_route_$$attempt.log; exit 1; }; \
-	    grep '^rf1_route' $(ECO1)/rf1_route_$$attempt.log; \
-	    grep -q '^rf1_route: attempt [0-9]* clean' $(ECO1)/rf1_route_$$attempt.log && break; \
-	    test $$attempt -lt 4 || { echo "rf1_route: markers on the changed nets after 4 attempts"; exit 1; }; \
-	done
-	$(ECO1_ENV) $(OPENROAD) -log $(ECO1)/rf1_final.log eco/rf1_final.tcl
-
-$(ECO1)/results/final.gds: $(ECO1)/results/final.odb
-	$(call stream_gds,$(ECO1))
-
-# The sign-off sources of the ECO's configuration, in CI
-eco1_bench: $(ECO1_SOURCE)/files.f
-	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco1_bench
-
-# The ECO's sign-off, and the own checks on its RTL, database and netlist
-eco1_signoff: $(ECO1)/results/final.gds $(ECO1)/1_synth.v
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/eco1; \
-	    echo $$? > build/signoff/eco1.status
-	$(MAKE) --no-print-directory four_state_reset loop_latency RTL_FILES=$(ECO1_SOURCE)/files.f
-	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power \
-	    RTL_FILES=$(ECO1_SOURCE)/files.f CHECK_DB=$(ECO1)/results/final.odb CHECK_SPEF=$(ECO1)/results/final.spef \
-	    SCAN_NETLIST=$(ECO1)/results/final.v LOOP_NETLIST=$(ECO1)/results/final.v IDLE_RUN=build/signoff/eco1
-	test "$$(cat build/signoff/eco1.status)" = 0
-
-# Clock arrivals and worst paths of the ECO's database against release 1.2's,
-# from both sign-off runs: make eco1_compare BEFORE_REPORT=.../report.json
-BEFORE_REPORT ?= build/signoff/full/report.json
-ARRIVALS = $(ECO1_ENV) timeout 1200 $(CHECK_OPENROAD) eco/rf1_arrivals.tcl
-eco1_compare:
-	mkdir -p $(ECO1)/reports
-	DATABASE=$(abspath $(BUILD))/10_final.odb SPEF=$(abspath $(BUILD))/results/final.spef \
-	    OUT=$(abspath $(ECO1))/reports/rf1_arrivals_before.csv $(ARRIVALS)
-	DATABASE=$(abspath $(ECO1))/10_final.odb SPEF=$(abspath $(ECO1))/results/final.spef \
-	    OUT=$(abspath $(ECO1))/reports/rf1_arrivals_after.csv $(ARRIVALS)
-	python3 eco/rf1_compare.py $(ECO1)/reports/rf1_arrivals_before.csv $(ECO1)/reports/rf1_arrivals_after.csv \
-	    $(BEFORE_REPORT) build/signoff/eco1/report.json | tee $(ECO1)/reports/rf1_compare.rpt
-
-# Hand-off views of the ECO's database: make eco1_handoff RUN=r16
-eco1_handoff:
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO1) HANDOFF=build/eco1_handoff RUN=$(RUN)
-
-# Pictures of the ECO's database: doc/layout.png and doc/layout_spares.png as
-# make picture draws them, and doc/layout_eco1.png with the two changed sites
-eco1_picture:
-	$(MAKE) --no-print-directory picture PICTURE_DB=$(ECO1)/results/final.odb PICTURE_TITLE="$(PICTURE_TITLE)"
-	DB=$(ECO1)/results/final.odb NETS=$(ECO1)/rf1_nets.txt OUT=build/picture/eco1 PROJECT_DIR=$(CURDIR) \
-	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -python -no_init -no_splash -exit eco/rf1_picture.py
-	convert build/picture/eco1_ch0.png -bordercolor white -border 10 build/picture/eco1_ch1.png +append \
-	    -colors 64 doc/layout_eco1.png
-
 # Long runs of the receiver model at a phase-detector bias (not in CI, about
-# 90 s each, side by side under make -j 4): the released model must miss the
-# stamp tolerance and the patched one keep it
+# 90 s each, side by side under make -j 4): with the precursor tap unbounded,
+# as in release 1.2, the model must miss the stamp tolerance, and with the
+# aligned block it must keep it
 MODEL_CASES = plus3 minus3
 MODEL_ARGS_plus3 = --bias 3 --seed 7
 MODEL_ARGS_minus3 = --bias -3 --seed 8
 
-model_long_run: $(foreach case,$(MODEL_CASES),build/model/released_$(case).log build/model/patched_$(case).log)
+model_long_run: $(foreach case,$(MODEL_CASES),build/model/unbounded_$(case).log build/model/block_$(case).log)
 	@for case in $(MODEL_CASES); do \
-	    grep -q '^FAIL: phase error reaches' build/model/released_$$case.log && \
-	        test "$$(tail -n 1 build/model/released_$$case.log)" = FAIL \
-	        || { echo "FAIL model_long_run: the released model kept the tolerance at $$case"; exit 1; }; \
-	    test "$$(tail -n 1 build/model/patched_$$case.log)" = PASS \
-	        || { echo "FAIL model_long_run: the patched model failed at $$case"; exit 1; }; \
-	    grep -h '^phase error' build/model/released_$$case.log build/model/patched_$$case.log; \
+	    grep -q '^FAIL: phase error reaches' build/model/unbounded_$$case.log && \
+	        test "$$(tail -n 1 build/model/unbounded_$$case.log)" = FAIL \
+	        || { echo "FAIL model_long_run: the unbounded tap kept the tolerance at $$case"; exit 1; }; \
+	    test "$$(tail -n 1 build/model/block_$$case.log)" = PASS \
+	        || { echo "FAIL model_long_run: the aligned block failed at $$case"; exit 1; }; \
+	    grep -h '^phase error' build/model/unbounded_$$case.log build/model/block_$$case.log; \
 	done
-	@echo "PASS model_long_run: the released model misses the stamp tolerance and the patched one keeps it"
+	@echo "PASS model_long_run: the unbounded tap misses the stamp tolerance and the aligned block keeps it"
 
-build/model/released_%.log: FORCE
+build/model/unbounded_%.log: FORCE
+	mkdir -p build/model
+	python3 model/long_run.py --pre-adapt --pre-limit none $(MODEL_ARGS_$*) > $@ || true
+
+build/model/block_%.log: FORCE
 	mkdir -p build/model
 	python3 model/long_run.py --pre-adapt $(MODEL_ARGS_$*) > $@ || true
-
-build/model/patched_%.log: $(ECO1_SOURCE)/files.f FORCE
-	mkdir -p build/model
-	cd $(ECO1_SOURCE) && python3 model/long_run.py --pre-adapt $(MODEL_ARGS_$*) > $(abspath $@) || true

@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
 # Long run of the receiver model with a phase-detector bias and LMS on
+#
+# With --pre-adapt the precursor tap adapts. By default it is bounded as in
+# the RTL since RF1 (the aligned block of 64 values that holds its written
+# value); --pre-limit none gives release 1.2 and --pre-limit window a stored
+# window, both for comparison. The exit status is 1 when a stamp leaves the
+# tolerance, a decision is wrong or a symbol slips, and 0 otherwise.
 
 import argparse
 import pathlib
@@ -91,13 +97,20 @@ def make_line(count, seed):
     return line, pulse, symbols, samples
 
 
-def run(count, bias, post_cursor_adapt, pre_adapt, seed):
+def run(count, bias, post_cursor_adapt, pre_adapt, seed, pre_limit="block", window=64,
+        written=None, block_bits=receiver.PRE_BLOCK_BITS, block_origin=0):
     line, pulse, symbols, samples = make_line(count, seed)
     taps, level = receiver.software_taps(pulse, line, MAIN_TAP, TAP_COUNT)
+    if written is not None:
+        # software writes its own value to the precursor tap
+        taps[0] = receiver.saturate(written, 16)
     front = BiasedReceiver(taps, bias=bias, post_cursor_adapt=post_cursor_adapt,
                            main_tap=MAIN_TAP, adapt=True, pre_adapt=pre_adapt,
                            slicer_level=int(round(level)),
-                           step_nominal=receiver.step_code(BAUD_MHZ))
+                           step_nominal=receiver.step_code(BAUD_MHZ),
+                           pre_limit=pre_limit, pre_window=window,
+                           pre_block_bits=block_bits, pre_block_origin=block_origin)
+    tap0_low = tap0_high = taps[0]
     index = []
     times = []
     decisions = []
@@ -105,6 +118,8 @@ def run(count, bias, post_cursor_adapt, pre_adapt, seed):
     for start in range(0, len(samples), CHUNK_WORDS):
         for word in samples[start:start + CHUNK_WORDS].tolist():
             out = front.clock(word, cycle)
+            tap0_low = min(tap0_low, front.taps[0])
+            tap0_high = max(tap0_high, front.taps[0])
             if out is not None:
                 decision, _, _, stamp = out
                 # nearest symbol, so a phase error past half a symbol shows as a slip
@@ -120,7 +135,8 @@ def run(count, bias, post_cursor_adapt, pre_adapt, seed):
     wrong = np.zeros(len(index), dtype=bool)
     wrong[inside] = np.asarray(decisions)[inside] != symbols[index[inside]].astype(int)
     return dict(index=index, phase=phase, wrong=wrong, cycles=cycle, taps_start=taps,
-                taps_end=list(front.taps), level=int(round(level)))
+                taps_end=list(front.taps), level=int(round(level)),
+                tap0_range=(tap0_low, tap0_high))
 
 
 def check(result, count):
@@ -129,7 +145,7 @@ def check(result, count):
     after = np.flatnonzero(index >= SETTLE_SYMBOLS)
     failures = []
     figures = dict(checked=0, errors=0, slips=0, worst=float("nan"), first=float("nan"),
-                   last=float("nan"), windows=[])
+                   last=float("nan"), mean=float("nan"), windows=[])
     if len(after) == 0:
         failures.append("no decisions after lock")
         return figures, failures
@@ -141,6 +157,7 @@ def check(result, count):
     figures["errors"] = int(np.count_nonzero(wrong[valid]))
     if len(valid):
         figures["worst"] = float(np.max(np.abs(phase[valid])))
+        figures["mean"] = float(np.mean(phase[valid]))
         windows = [phase[valid[start:start + WINDOW_SYMBOLS]].mean()
                    for start in range(0, len(valid), WINDOW_SYMBOLS)]
         figures["windows"] = windows
@@ -167,16 +184,32 @@ def main():
     parser.add_argument("--post-cursor-adapt", action="store_true",
                         help="let LMS adapt the first post-cursor tap, which the design forbids")
     parser.add_argument("--pre-adapt", action="store_true", help="set PRE_ADAPT as well")
+    parser.add_argument("--pre-limit", choices=receiver.PRE_LIMITS, default="block",
+                        help="bound on the adapting precursor tap: block (the design, the "
+                        "aligned block of 2^--block-bits values), window (--window steps "
+                        "either side of the written value) or none (release 1.2)")
+    parser.add_argument("--block-bits", type=int, default=receiver.PRE_BLOCK_BITS,
+                        help="low bits of the precursor tap that adapt, with --pre-limit block")
+    parser.add_argument("--block-origin", type=int, default=0,
+                        help="align the blocks to this value modulo 2^--block-bits instead of 0")
+    parser.add_argument("--window", type=int, default=64,
+                        help="steps either side of the written value, with --pre-limit window")
+    parser.add_argument("--written", type=int,
+                        help="value written to the precursor tap (default: least squares)")
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
+    limit = {"block": f"aligned block of {1 << args.block_bits}, origin {args.block_origin}",
+             "window": f"window of {args.window} either side", "none": "none"}[args.pre_limit]
 
     begin = time.time()
     print(f"{COMMAND}: {args.symbols} symbols at {BAUD_MHZ:g} MBd {PPM:+g} ppm, "
           f"MAIN_TAP {MAIN_TAP}, {TAP_COUNT} taps, ADAPT 1, PRE_ADAPT {int(args.pre_adapt)}, "
           f"first post-cursor tap {'adapting' if args.post_cursor_adapt else 'held'}, "
-          f"detector bias {args.bias} LSB, seed {args.seed}")
+          f"detector bias {args.bias} LSB, seed {args.seed}, precursor tap limit {limit}")
     try:
-        result = run(args.symbols, args.bias, args.post_cursor_adapt, args.pre_adapt, args.seed)
+        result = run(args.symbols, args.bias, args.post_cursor_adapt, args.pre_adapt, args.seed,
+                     args.pre_limit, args.window, args.written, args.block_bits,
+                     args.block_origin)
         figures, failures = check(result, args.symbols)
     except Exception as error:  # a check that cannot run fails
         print(f"FAIL: run did not complete: {type(error).__name__}: {error}")
@@ -185,13 +218,16 @@ def main():
           f"{time.time() - begin:.1f} s")
     print(f"taps loaded {result['taps_start']}")
     print(f"taps at end {result['taps_end']}")
+    print(f"tap 0 written {result['taps_start'][0]}, at end {result['taps_end'][0]} "
+          f"(moved {result['taps_end'][0] - result['taps_start'][0]:+d}), "
+          f"held within {result['tap0_range'][0]} to {result['tap0_range'][1]}")
     print(f"after lock (symbol {SETTLE_SYMBOLS} on): checked {figures['checked']}, "
           f"decision errors {figures['errors']}, slips {figures['slips']}")
     print("window means (units of 1/256 sample, " + f"{WINDOW_SYMBOLS} symbols each): "
           + " ".join(f"{mean:.1f}" for mean in figures["windows"]))
-    print(f"phase error: first window {figures['first']:.2f}, last window {figures['last']:.2f}, "
-          f"drift {figures['last'] - figures['first']:.2f}, worst {figures['worst']:.1f} "
-          f"(tolerance {STAMP_TOLERANCE})")
+    print(f"phase error: mean {figures['mean']:.2f}, first window {figures['first']:.2f}, "
+          f"last window {figures['last']:.2f}, drift {figures['last'] - figures['first']:.2f}, "
+          f"worst {figures['worst']:.1f} (tolerance {STAMP_TOLERANCE})")
     for failure in failures:
         print(f"FAIL: {failure}")
     print("FAIL" if failures else "PASS")

@@ -32,6 +32,15 @@ SLICER_LEVEL = 432
 MAIN_TAP_RESET = 1
 TAP_ONE = 8192
 
+# While it adapts, the precursor tap (tap 0) steps only inside the aligned
+# block of 2^PRE_BLOCK_BITS values that holds its written value: a step that
+# would carry into or borrow from bit PRE_BLOCK_BITS is not taken (RF1).
+# "window" holds it within pre_window steps of the written value instead, and
+# "none" is release 1.2, where it runs to the register's range. Both are
+# kept for comparison only.
+PRE_BLOCK_BITS = 6
+PRE_LIMITS = ("block", "window", "none")
+
 
 def saturate(value, bits):
     top = (1 << (bits - 1)) - 1
@@ -64,8 +73,16 @@ class Receiver:
 
     def __init__(self, taps, main_tap=1, adapt=True, pre_adapt=False, kp=LOOP_GAIN_KP,
                  ki=LOOP_GAIN_KI, slicer_level=SLICER_LEVEL, step_nominal=0x0AAAAB,
-                 table=None):
+                 table=None, pre_limit="block", pre_window=64, pre_block_bits=PRE_BLOCK_BITS,
+                 pre_block_origin=0):
+        if pre_limit not in PRE_LIMITS:
+            raise ValueError(f"pre_limit {pre_limit!r}, not one of {PRE_LIMITS}")
         self.taps = list(taps)
+        self.written = list(self.taps)
+        self.pre_limit = pre_limit
+        self.pre_window = pre_window
+        self.pre_block_mask = (1 << pre_block_bits) - 1
+        self.pre_block_origin = pre_block_origin
         self.tap_count = len(self.taps)
         self.main_tap = main_tap
         self.adapt = adapt
@@ -134,6 +151,27 @@ class Receiver:
         if k < self.main_tap:
             return self.adapt and self.pre_adapt
         return self.adapt
+
+    def write_tap(self, k, value):
+        """A software write: the tap takes the value at once, and it is the written value."""
+        self.taps = list(self.taps)
+        self.taps[k] = saturate(value, 16)
+        self.written[k] = self.taps[k]
+
+    def at_limit(self, k, lower):
+        """True where tap k may not take the step (lower or raise) that LMS asks for."""
+        value = self.taps[k]
+        # tap 0 adapts only as the precursor (MAIN_TAP 1), as in rtl/trg_ffe.sv
+        if k == 0 and self.pre_limit == "block":
+            # The RTL aligns its blocks to 0. A nonzero origin only emulates a
+            # channel whose settled tap value sits elsewhere in its block.
+            low = (value - self.pre_block_origin) & self.pre_block_mask
+            return low == 0 if lower else low == self.pre_block_mask
+        if k == 0 and self.pre_limit == "window":
+            if lower:
+                return value <= max(-32768, self.written[k] - self.pre_window)
+            return value >= min(32767, self.written[k] + self.pre_window)
+        return value == -32768 if lower else value == 32767
 
     def clock(self, adc_word, cycle_count):
         """Advance one edge. Returns the slicer output registered before this edge, or None."""
@@ -214,8 +252,9 @@ class Receiver:
             error_negative = 1 if self.err7 < 0 else 0
             for k in range(self.tap_count):
                 if self.adaptable(k):
-                    delta = -1 if error_negative == self.hist7[k] else 1
-                    taps[k] = saturate(taps[k] + delta, 16)
+                    lower = error_negative == self.hist7[k]
+                    if not self.at_limit(k, lower):
+                        taps[k] += -1 if lower else 1
 
         # stage 8, Mueller-Muller
         valid8 = self.valid7
@@ -314,7 +353,8 @@ def software_taps(pulse, line, main_tap, tap_count=12):
 
 
 def run_case(case, symbol_count, tap_count=12, kp=None, ki=None, level=None,
-             main_tap=None, seed=7):
+             main_tap=None, seed=7, pre_adapt=False, pre_limit="block",
+             pre_block_bits=PRE_BLOCK_BITS):
     spec = CASES[case]
     default_kp, default_ki = spec.get("gains", (LOOP_GAIN_KP, LOOP_GAIN_KI))
     kp = default_kp if kp is None else kp
@@ -324,7 +364,8 @@ def run_case(case, symbol_count, tap_count=12, kp=None, ki=None, level=None,
     taps, ideal_level = software_taps(pulse, line, main, tap_count)
     level = int(round(ideal_level)) if level is None else level
     receiver = Receiver(taps, main_tap=main, kp=kp, ki=ki, slicer_level=level,
-                        step_nominal=step_code(spec["baud"]))
+                        step_nominal=step_code(spec["baud"]), pre_adapt=pre_adapt,
+                        pre_limit=pre_limit, pre_block_bits=pre_block_bits)
     decisions = []
     steps = []
     for cycle, word in enumerate(words):
@@ -426,17 +467,25 @@ def main():
     parser.add_argument("--symbols", type=int, default=4000)
     parser.add_argument("--settle", type=int, default=1500)
     parser.add_argument("--write", help="directory for the bench files, one folder per case")
+    parser.add_argument("--pre-adapt", action="store_true",
+                        help="set PRE_ADAPT (the bench files are made with it clear)")
+    parser.add_argument("--pre-limit", choices=PRE_LIMITS, default="block",
+                        help="bound on the adapting precursor tap (block: the design)")
+    parser.add_argument("--block-bits", type=int, default=PRE_BLOCK_BITS,
+                        help="low bits of the precursor tap that adapt, with --pre-limit block")
     args = parser.parse_args()
     for case in args.case or sorted(CASES):
         count = args.symbols if CASES[case]["baud"] > 100 else args.symbols // 2
         settle = args.settle if CASES[case]["baud"] > 100 else args.settle // 2
-        result = run_case(case, count)
+        result = run_case(case, count, pre_adapt=args.pre_adapt, pre_limit=args.pre_limit,
+                          pre_block_bits=args.block_bits)
         figures = score(result, settle)
         lock = lock_cycle(result)
         print(f"{case}: lock at cycle {lock}, step {result['steps'][-1] / ONE_SAMPLE:.5f} "
               f"(true {result['true_step'] / ONE_SAMPLE:.5f}), level {result['level']}, "
               f"checked {figures['checked']}, errors {figures['errors']}, lost {figures['lost']}, "
-              f"phase offset {figures['offset']:.3f} samples (spread {figures['offset_spread']:.3f})")
+              f"phase offset {figures['offset']:.3f} samples (spread {figures['offset_spread']:.3f}), "
+              f"tap 0 {result['taps'][0]} to {result['receiver'].taps[0]}")
         if args.write:
             write_case(result, pathlib.Path(args.write) / case, settle)
 

@@ -26,6 +26,14 @@ ECO 1 with the reconnected spare cell and the changed wires.
 
 ## Release
 
+Release 1.4, power recovery by clock gates at the SRAM macros, is in work
+on main and is not signed off. Its first step folds ECO 1's patch into the
+sources: `rtl/`, `tb/` and `model/` now carry the RF1 fix, `make signoff`
+builds the block from them, and the ECO's scripts, design file and sign-off
+configuration have left main. Release 1.3 is rebuilt by `make signoff` at
+its release commit, 8c861f6, which still holds them. The figures below are
+release 1.3's.
+
 Release 1.3 is commit 8c861f6. It is release 1.2's layout with ECO 1, a
 metal-only fix for design review RF1 (below). At that commit `signoff run
 signoff/edenton_trg_eco1.toml --release -j 10` on the build of run r16 gave
