@@ -14,7 +14,7 @@ STAGE_ENV = BUILD=$(abspath $(BUILD)) FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(CURDI
 .PHONY: flow synth scan floorplan pdn place check_floorplan FORCE
 .PHONY: ci ci-function ci-flow ci-scripts bench function early cases unit
 .PHONY: tree_picture four_state_reset loop_latency loop_latency_netlist check_bad_inputs check_floorplan_bad picture empty_area
-.PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views handoff scan_shift idle_power model_long_run
+.PHONY: clock_check hold_area vt_mix check_own_bad_inputs signoff views handoff scan_shift idle_power model_long_run access_gate_bad
 
 flow: place
 
@@ -324,6 +324,25 @@ check_own_bad_inputs:
 	DATABASE=$(abspath build/checks)/vt_mix_bad.odb $(VT_MIX) | tail -n 1 | grep -q '^FAIL vt_mix: SLVT [0-9]* of [0-9]* cells, 3[3-9]\.'
 	tclsh scripts/idle_power/idle_power.tcl -edit tests/cases/idle_power_bad/open_root_gates.tcl $(IDLE_RUN) \
 	    | tail -n 1 | grep -q '^FAIL idle_power: idle [0-9.]* mW of full load [0-9.]* mW, [0-9.]*%, limit 15%$$'
+	$(MAKE) --no-print-directory access_gate_bad
+
+# The access gates' assertions on two broken copies of the RTL: a gate whose
+# enable is tied high clocks its macro without the enable, and one tied low
+# leaves an enabled write without an edge.
+ACCESS_GATE_CASES = enable_tied_high:'SRAM clocked without its enable' \
+	write_enable_tied_low:'register file write enable set without a clock edge'
+
+access_gate_bad:
+	@for item in $(ACCESS_GATE_CASES); do \
+	    case=$${item%%:*}; message=$${item#*:}; work=build/checks/access_gate_$$case; \
+	    rm -rf $$work; mkdir -p $$work; \
+	    git ls-files rtl tb tests/cases design.json signoff | tar cf - -T - | tar xf - -C $$work; \
+	    patch -d $$work -p1 --forward --batch -s < tests/cases/access_gate_bad/$$case.patch || exit 1; \
+	    (cd $$work && signoff run signoff/edenton_trg.toml --only bench -j $(SIGNOFF_CORES) --out build/signoff) > $$work/bench.log 2>&1; \
+	    grep -q "Assertion failed.*$$message" $$work/bench.log && grep -q '^SIGNOFF FAIL' $$work/bench.log \
+	        || { echo "FAIL access_gate_bad: $$case did not fail with '$$message'"; exit 1; }; \
+	    echo "access_gate_bad: $$case fails the bench with '$$message'"; \
+	done
 
 # Hand-off views
 # handoff writes into build/handoff what chip integration takes: the GDS,

@@ -85,17 +85,35 @@ detailed_placement -max_displacement {60 60}
 # SRAM clock pins off the tree
 # The tree builder puts every macro on one macro tree, which skews them far
 # from their registers, so their clock pins are disconnected here and hung on
-# the register tree afterwards.
+# the register tree afterwards. A macro behind an access gate keeps its gate,
+# whose clock input comes off the tree instead.
 set macro_clocks {}
+set access_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-            lappend macro_clocks [list $iterm [$iterm getNet]]
-            $iterm disconnect
+        set net [$iterm getNet]
+        if {![string match *clk [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+        set gate ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                set gate [$driver getInst]
+            }
         }
+        if {$gate eq ""} {
+            lappend macro_clocks [list $iterm $net]
+            $iterm disconnect
+            continue
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "cts: access gate [$gate getName] drives more than [$inst getName]"
+        }
+        set gate_clock [$gate findITerm CLK]
+        lappend access_gates [list $gate $iterm [$gate_clock getNet]]
+        $gate_clock disconnect
     }
 }
+puts "cts: [llength $macro_clocks] SRAM clock pins and [llength $access_gates] access gates off the tree"
 
 # Clock tree
 # The tree builder rewires the always-on delay buffer's input as a sink of
@@ -310,6 +328,82 @@ dict for {net_name iterms} $early {
     incr twins
 }
 puts "cts: $twins twin buffers for early macros"
+
+# Access gates in the twins' place
+# Each gated SRAM clock pin is planned at the arrival of its scheduled net,
+# as a twin buffer would give it, so its gate stands where that twin would:
+# beside the buffer that drives the scheduled net, on that buffer's input.
+# The gate is at the tree's threshold voltage and sized for its one pin
+# (flow/settings.tcl). It is still slower than a twin, so where it leaves the
+# pin nearer the arrival one level further up than the planned one, it moves
+# up that level. Late macros lose hold at their inputs at the fast corner,
+# where the history and FIFO macros had 10 ps to spare in release 1.3.
+proc place_beside {inst driver} {
+    lassign [$driver getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+set gate_plans {}
+foreach item $access_gates {
+    lassign $item gate iterm branch
+    set name [[$iterm getInst] getName]
+    set pin [$iterm getBBox]
+    set leaf [nearest_leaf $registers [$pin xMin] [$pin yMin] $branch]
+    if {$leaf eq ""} {
+        error "cts: no register on [$branch getName] for [$gate getName]"
+    }
+    set target $leaf
+    foreach entry $schedule {
+        lassign $entry pattern levels
+        if {![string match $pattern $name]} continue
+        for {set level 0} {$level < $levels && $target ne $branch} {incr level} {
+            set target [driver_input $target]
+        }
+        break
+    }
+    set driver [net_buffer $target]
+    if {$driver eq ""} {
+        error "cts: no buffer drives [$target getName], the scheduled net of [$gate getName]"
+    }
+    set keep [$gate isDoNotTouch]
+    $gate setDoNotTouch 0
+    replace_cell [$gate getName] $access_gate_cell
+    $gate setDoNotTouch $keep
+    [$gate findITerm CLK] connect [[$driver findITerm A] getNet]
+    place_beside $gate $driver
+    lappend gate_plans [list $gate $iterm $driver]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set moved_up 0
+foreach plan $gate_plans {
+    lassign $plan gate iterm driver
+    set planned [pin_arrival [$driver findITerm Y]]
+    set arrival [pin_arrival $iterm]
+    set upper [net_buffer [[$driver findITerm A] getNet]]
+    set level "twin"
+    if {$upper ne ""} {
+        set step [expr {[pin_arrival [$upper findITerm Y]] - [pin_arrival [$upper findITerm A]]}]
+        if {$arrival - $planned > $step / 2.0} {
+            [$gate findITerm CLK] disconnect
+            [$gate findITerm CLK] connect [[$upper findITerm A] getNet]
+            place_beside $gate $upper
+            estimate_parasitics -placement
+            set level [format "one level up (%.1f ps at the twin's place)" [expr {$arrival - $planned}]]
+            set arrival [pin_arrival $iterm]
+            incr moved_up
+        }
+    }
+    puts [format "cts: %s on %s, %s, SRAM pin %+.1f ps from its scheduled net" [$gate getName] \
+        [[[$gate findITerm CLK] getNet] getName] $level [expr {$arrival - $planned}]]
+}
+puts "cts: [llength $gate_plans] access gates hung, $moved_up of them one level up"
 
 # Port budgets follow the tree
 # The SDC is read again with the tree built, so the port delays count from

@@ -259,7 +259,10 @@ module trg_channel #(
   assign coef_write = run ? 1'b0 : coef_access_write;
   assign coef_address = run ? phase : coef_access_address;
 
-  trg_sram_256x64 u_coef_table (
+  // The table is read every cycle while the channel runs, so it has no access gate.
+  trg_sram_256x64 #(
+    .ACCESS_GATE (1'b0)
+  ) u_coef_table (
     .clk          (clk_front),
     .test_mode    (scan_mode),
     .enable       (coef_enable),

@@ -1,4 +1,4 @@
-// Root clock gate
+// Clock gate: root gates and SRAM access gates
 
 module trg_clock_gate (
   input  logic clk_in,

@@ -12,12 +12,24 @@ module trg_sram_64x256 (
 
   logic macro_enable;
   logic macro_write;
+  logic macro_clk;
 
   assign macro_enable = enable & ~test_mode;
   assign macro_write = write_enable & ~test_mode;
 
+  // Access gate
+  // The macro's view charges its clock pin on every edge, enabled or not, so
+  // the clock reaches the macro only in the cycles in which it reads or
+  // writes. In shift scan_mode holds the gate open and the enables off.
+  trg_clock_gate u_access_gate (
+    .clk_in      (clk),
+    .enable      (macro_enable),
+    .test_enable (test_mode),
+    .clk_out     (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (macro_write),
     .addr_in (address),
@@ -30,6 +42,23 @@ module trg_sram_64x256 (
     if (test_mode === 1'b1) begin
       assert (macro_enable === 1'b0 && macro_write === 1'b0) else $error("SRAM enabled in scan shift");
     end
+  end
+
+  // Macro edges against enabled cycles
+  int unsigned enabled_edges = 0;
+  int unsigned macro_edges = 0;
+
+  always @(posedge clk) begin
+    enabled_edges <= enabled_edges + int'((macro_enable | test_mode) === 1'b1);
+  end
+
+  always @(posedge macro_clk) begin
+    assert (macro_clk !== 1'b1 || (macro_enable | test_mode) === 1'b1) else $error("SRAM clocked without its enable");
+    macro_edges <= macro_edges + int'(macro_clk === 1'b1);
+  end
+
+  always @(negedge clk) begin
+    assert (macro_edges == enabled_edges) else $error("SRAM enable set without a clock edge");
   end
 
 endmodule
