@@ -263,3 +263,14 @@ are typical-only, so every figure that rests on them is an estimate.
      - 77,724
      - 10,927
      - :doc:`r16_eco1_release_1_3`
+   * - b1
+     - run r16's sign-off folder and final database, script of commit a7c1164
+     - power breakdown of sign-off's 123.2 mW (no flow stage run)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 77,724 (r16)
+     - 10,927 (r16)
+     - :doc:`b1_power_breakdown`
