@@ -324,7 +324,7 @@ check_own_bad_inputs:
 	DATABASE=$(abspath build/checks)/vt_mix_bad.odb $(VT_MIX) | tail -n 1 | grep -q '^FAIL vt_mix: SLVT [0-9]* of [0-9]* cells, 3[3-9]\.'
 	tclsh scripts/idle_power/idle_power.tcl -edit tests/cases/idle_power_bad/open_root_gates.tcl $(IDLE_RUN) \
 	    | tail -n 1 | grep -q '^FAIL idle_power: idle [0-9.]* mW of full load [0-9.]* mW, [0-9.]*%, limit 15%$$'
-	$(MAKE) --no-print-directory access_gate_bad
+	$(MAKE) --no-print-directory access_gate_bad power_breakdown_bad
 
 # The access gates' assertions on two broken copies of the RTL: a gate whose
 # enable is tied high clocks its macro without the enable, and one tied low
@@ -343,6 +343,26 @@ access_gate_bad:
 	        || { echo "FAIL access_gate_bad: $$case did not fail with '$$message'"; exit 1; }; \
 	    echo "access_gate_bad: $$case fails the bench with '$$message'"; \
 	done
+
+# Power breakdown of a sign-off run: macros by pin, standard cells by group and unit
+.PHONY: power_breakdown power_breakdown_bad
+POWER_RUN ?= build/signoff/full
+POWER_BAD = tests/cases/power_breakdown_bad
+POWER_BREAKDOWN = timeout 1200 openroad -no_init -no_splash -exit -threads 1 scripts/power_breakdown/power_breakdown.tcl
+
+power_breakdown:
+	RUN=$(POWER_RUN) $(POWER_BREAKDOWN)
+
+# Each bad input must end in its own FAIL line
+power_breakdown_bad:
+	RUN=$(POWER_BAD) $(POWER_BREAKDOWN) \
+	    | tail -n 1 | grep -q '^FAIL power_breakdown: $(POWER_BAD)/report.json not found$$'
+	RUN=$(POWER_RUN) EDIT=$(POWER_BAD)/unparsed_line.tcl $(POWER_BREAKDOWN) \
+	    | tail -n 1 | grep -q '^FAIL power_breakdown: .*/power/instances.tsv line [0-9]*: unparsed: u_ch0.u_coef_table.u_macro'
+	RUN=$(POWER_RUN) EDIT=$(POWER_BAD)/missing_activity.tcl $(POWER_BREAKDOWN) \
+	    | tail -n 1 | grep -q '^FAIL power_breakdown: no activity for u_ch0.u_pattern_table.u_macro.ce_in$$'
+	RUN=$(POWER_RUN) EDIT=$(POWER_BAD)/wrong_macro_mw.tcl $(POWER_BREAKDOWN) \
+	    | tail -n 1 | grep -q '^FAIL power_breakdown: total [0-9.]* mW against sign-off.s [0-9.]* mW, [0-9.]*% off (at most 0.5%)$$'
 
 # Hand-off views
 # handoff writes into build/handoff what chip integration takes: the GDS,
@@ -396,7 +416,7 @@ signoff: $(BUILD)/results/final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
 	    echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs
-	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power check_own_bad_inputs
+	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power power_breakdown check_own_bad_inputs
 	test "$$(cat build/signoff/full.status)" = 0
 
 # Long runs of the receiver model at a phase-detector bias (not in CI, about

@@ -364,7 +364,9 @@ against the requirements, the interface, the released RTL, flow and sign-off
 configuration, and the sign-off command's documentation. A clean rebuild of
 release 1.0 then missed setup by 3 ps, so RF3 was fixed in the RTL of
 release 1.1, which also took ER2 and ER3. ER1, ER4 and ER5 apply to the
-first ECO on a released layout, which is ECO 1 (RF1, release 1.3).
+first ECO on a released layout, which is ECO 1 (RF1, release 1.3). The
+ECO's files named below are at release 1.3's commit. From release 1.4 on
+the fix is in the RTL and the ECO's files have left the main line.
 
 .. list-table::
    :header-rows: 1
@@ -435,3 +437,95 @@ first ECO on a released layout, which is ECO 1 (RF1, release 1.3).
        database before any repair.
      - The goal of at most 8 nets rerouted, and the comparison of clock
        arrivals and slacks with release 1.2 in run record r16
+
+
+Review of the release 1.4 power plan
+------------------------------------
+
+Release 1.4 puts a clock gate ahead of each SRAM macro that is not accessed
+every cycle, because the kit's macro views charge the clock pin on every
+edge whatever the enable holds. The plan was reviewed in one pass against
+the requirements, release 1.3's RTL, constraints and clock tree script, the
+kit's macro and clock gate views, and the sign-off command's documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - PR1
+     - The tree stage disconnects every macro clock pin before the builder
+       runs and hangs it on a register leaf afterwards. A macro behind a
+       gate has no register on its old net, so the stage stops. Hung in the
+       twin's place, an ``ICGx4`` at LVT takes 52 to 82 ps at SS against 25
+       to 49 ps for the SLVT twin, so each gated macro comes 16 to 48 ps
+       late at SS and 6 to 21 ps at FF. Release 1.3's worst FF hold at a
+       macro pin is +10.1 ps, so the history and FIFO inputs go negative,
+       and the pattern table, early for its risk path, turns late.
+     - serious
+     - The tree stage takes each access gate's clock input off the tree.
+       Afterwards the twin stands where it stood in release 1.3 and drives
+       the gate, ``ICGx8DC`` at SLVT (the tree's threshold voltage, sized
+       for one pin), which stands at the macro's clock pin, so the branch
+       nets keep their balanced loads. The twin moves one level up where
+       that is nearer the planned arrival, never onto a root net. Three
+       trials on one placement set this (specification, SRAM access gates,
+       with the budget made before the first run). The clock check measures
+       the macro offsets again at SS and FF.
+     - The tree stage's log of each gate's place, the clock check's offsets
+       with their paths, and FF hold at every macro pin against release 1.3
+       (run record r17)
+   * - PR2
+     - In shift mode ``scan_mode`` is 1, so a gate whose enable is
+       ``enable & ~test_mode`` and whose test enable is tied low passes no
+       rising edge. The 18 gated macro clock pins then have no clock in
+       shift, which the constrained check lists.
+     - serious
+     - Each access gate's test enable is ``scan_mode``, as at the root. The
+       macro enables stay held off in shift, so shifting neither reads nor
+       writes a macro.
+     - Sign-off timing and the constrained check in shift mode (run r17),
+       and the wrappers' shift assertions in every bench run
+   * - PR3
+     - The plan put 39 mW of macro power in pin toggles. The read data pins
+       carry no internal power in the views, and every other input toggling
+       every cycle gives at most 20.4 mW, so operand isolation recovers
+       almost nothing, and the first target of 95 mW was not derived from
+       the measures.
+     - serious
+     - The breakdown by macro, pin class and standard-cell group comes
+       first, with each macro's enable count on the workload, and the
+       target of at most 90 mW is derived from it (specification, Power).
+       Operand isolation is not taken.
+     - Run record b1 (breakdown on release 1.3's database) and sign-off
+       power on the workload against the goal (run r17)
+   * - PR4
+     - The coefficient table's enable is constant while the channel runs,
+       so the reason to leave it ungated is not the NCO address but the
+       early gate's enable path and the small gain (about 1.3 mW on symbol
+       valid).
+     - lesser
+     - The coefficient table keeps its free clock. Its wrapper has no gate
+       (``ACCESS_GATE`` is 0), and the specification gives the reason.
+     - Specification, Power; run record b1
+   * - PR5
+     - Frame match reads the pattern table only at byte offsets 0 to 63 of
+       each frame, so it is idle for most of a long frame, which the plan's
+       access count left out.
+     - lesser
+     - The pattern table's gate takes its enable as it is, so the gate
+       follows the reads.
+     - Enable counts on the workload in run record b1
+   * - PR6
+     - The requirements place each channel's idle gates at the root of its
+       tree. Gates inside the wrappers below the scheduled branches must be
+       stated as access gates, with the margin on their enable paths.
+     - lesser
+     - The specification's Clocking section states them as access gates
+       below the scheduled branches and gives their enable paths' margin.
+     - Specification, SRAM access gates; gating checks in sign-off timing
+       (run r17)

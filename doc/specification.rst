@@ -952,6 +952,15 @@ before use, except the coefficient read described under `Channel
 pipeline`_, and every SRAM enable is held off while ``scan_mode`` is set. No
 reset clears an SRAM, so software loads both tables after power-up.
 
+Every macro except the coefficient table is clocked through an access gate
+in its wrapper, which passes an edge only when the macro's enable is set
+(`SRAM access gates`_). The wrappers assert that a gated edge reaches the
+macro only with its enable set and that an enabled cycle never passes
+without an edge. The gate changes no access. The pattern table is read at
+byte offsets 0 to 63 of a frame and written by AHB, each history bank is
+written about once in 256 cycles at 750 MBd and read while a record is
+built, and each FIFO side moves a word only while a record flows.
+
 The coefficient table is read every cycle while the channel runs, and the
 pattern table every byte while it is armed, so AHB reaches them only while
 their logic is stopped. An always-on access-pending bit opens the table's
@@ -1522,6 +1531,82 @@ their typical-only view keeps at the fast corner. ``flow/skew_schedule``
 lists each offset with its registers, its value and the path that needs it,
 and both the flow and the skew script read it.
 
+SRAM access gates
+~~~~~~~~~~~~~~~~~
+
+Below the scheduled branches, each SRAM macro except the coefficient table
+has a clock gate of its own inside its wrapper: the pattern table, the four
+history banks, and the write and read clocks of both record FIFO macros, 9
+gates a channel and 18 in the block. They are access gates, not idle gates.
+The channel's idle gates stay at the root, ahead of every scheduled branch,
+as described under `Channel control and clock gates`_. An access gate's
+enable is the macro's own enable as it reaches the macro (``ce_in``, or
+``wen_in`` and ``ren_in`` for the register file), so the gate passes exactly
+the edges at which the macro reads or writes and the macro sees the same
+accesses as without it. Its test enable is ``scan_mode``, as at the root, so
+in shift mode every gated macro pin still gets the scan clock while the
+enables are held off. The coefficient table is read every cycle while the
+channel runs, so a gate on its enable would pass every edge. The reason for
+the gates is in `Power`_.
+
+The RTL uses the same ``trg_clock_gate`` wrapper as the root. The clock
+tree stage takes each access gate's clock input off the tree before the
+builder runs, as it does with the ungated macro clock pins. Afterwards each
+gate gets a twin of the buffer that drives its macro's scheduled net, as an
+ungated early macro does, beside that buffer and on its input, and the twin
+drives the gate, which stands at the macro's clock pin. The gate is swapped
+to ``ICGx8DC_ASAP7_75t_SL``, at the tree's threshold voltage. With the
+macro pin (25 fF) and a short stub it takes about 30 ps at SS and 17 ps at
+FF. The gate's own clock pin is 5.9 fF, seven times a ``BUFx8`` input, so it
+stays off the branch nets, which keep the loads that the tree builder
+balanced. Where the gate leaves the macro pin later than its scheduled net
+by more than half the delay of the buffer one level up, the twin moves up
+that level, except onto a root net, which the scan mux or a root gate
+drives. The stage prints each gate's twin and the pin's arrival against its
+scheduled net at SS, and the clock check measures the macro pins' arrivals
+and offsets again, which ``flow/skew_schedule`` lists.
+
+Before the first run we budgeted the change from the gate's delay. The
+worst FF hold at a macro input in release 1.3 was +10.1 ps (a record FIFO
+write data pin), so a macro that comes 10 ps late at FF takes that input to
+about zero, and the flow's hold repair, with its 10 ps margin, adds the
+buffers for the rest. Three trials of the tree stage on one placement set
+the arrangement.
+
+.. list-table:: Trials of the access gates' place, SRAM pin against its scheduled net at SS
+   :header-rows: 1
+
+   * - Arrangement
+     - ``clk_smp`` macros
+     - ``clk_acq`` macros
+     - Effect on the tree
+   * - ``ICGx5`` in the twin's place, or one level up
+     - +10 to +31 ps
+     - +17 to +51 ps
+     - none seen
+   * - ``ICGx8DC`` in the twin's place, or one level up
+     - -8 to +14 ps
+     - +17 to +36 ps
+     - ``clk_smp`` spread 51.2 against 43.5 ps, ``clk_acq`` registers 63 ps
+       later (gates on the scan mux's net)
+   * - twin, then ``ICGx8DC`` at the pin, twin one level up
+     - +9 to +16 ps
+     - +15 to +24 ps
+     - ``clk_smp`` spread 43.3 ps, ``clk_acq`` registers 30 ps later (twins
+       on the scan mux's net)
+
+The third arrangement is taken, with the twins kept off the root nets, so
+the ``clk_acq`` read gates stay one level down and come about 36 to 40 ps
+late against their scheduled net. The read side runs at 2.5 ns, so their
+setup has room, and hold repair covers their inputs at FF. The ``clk_smp``
+macros come 9 to 16 ps later than release 1.3 planned them, which the
+pattern table's risk path and the macro inputs' hold pay for.
+
+An access gate checks its enable against its own clock pin, which is one
+or two buffer levels ahead of the macro's registers, so the enable path has
+that much less time than the macro pin had. The sign-off timing runs cover
+these gating checks in both modes at SS and FF.
+
 An early launch flop makes the hold of its short paths worse at the fast
 corner. Hold buffers may take 10% of the standard-cell area, which at the
 estimate above is about 675 um², or room for about 9,000 cells of
@@ -1550,6 +1635,188 @@ The 55% and 2.5% are estimates until the idle power script has run.
 
 LVT is the main threshold voltage. SLVT may take at most 32% of the cells,
 for the enclosure's thermal budget.
+
+Full-load power and the macro clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Full-load power must be at most 90 mW, as the sign-off power check computes
+it on the workload at TT. Release 1.3 draws 123.2 mW there, 88.6 mW of it in
+the macros and 34.6 mW in standard cells (run b1 in the run table).
+
+Most of the macro power is clock pins toggling in cycles in which the macro
+does nothing. The kit's views charge a macro clock pin 1.345 pJ on each edge
+with no condition on the enable, so every pin costs 2.69 pJ a cycle, which
+is 2.69 mW on ``clk_smp`` and 1.07 mW on ``clk_acq``. At full load every
+macro is clocked in every cycle, but only the coefficient table is enabled
+in every cycle. The others act in a few hundred of the 71,650 cycles of the
+power window.
+
+.. list-table:: Cycles with the access enable high in the power window of the workload (run b1)
+   :header-rows: 1
+
+   * - Macro
+     - Enable
+     - Channel 0
+     - Channel 1
+   * - coefficient table
+     - ``ce_in``
+     - 71,650
+     - 71,650
+   * - pattern table (byte offsets 0 to 63 of each frame)
+     - ``ce_in``
+     - 704
+     - 832
+   * - each history bank
+     - ``ce_in``
+     - 211 to 214
+     - 173 to 174
+   * - each record FIFO macro, write side
+     - ``wen_in``
+     - 257
+     - 167
+   * - each record FIFO macro, read side (of 28,614 ``clk_acq`` cycles)
+     - ``ren_in``
+     - 257
+     - 167
+
+We therefore gate every macro clock pin except the coefficient table's: the
+pattern table, the four history banks, and the write and read clocks of both
+record FIFO macros. That is nine gates a channel and 18 in all. Each gate's
+enable is the macro's own access enable (``ce_in``, or ``wen_in`` and
+``ren_in`` of the register file), so the gated pin sees an edge only in a
+cycle in which the macro reads or writes, and every access behaves as
+before. Each gate's test enable is ``scan_mode``, as at the root gates, and
+the macro enables stay held off in shift mode. These are access gates below
+the scheduled branches. The idle gating at the root of each channel's tree
+does not change.
+
+.. list-table:: Macro power on the workload at TT, release 1.3 and expected with the 18 gates (mW)
+   :header-rows: 1
+
+   * - Macros
+     - Count
+     - Clock pins, 1.3
+     - Clock pins, gated
+     - Leakage, read data nets and enables
+     - IR stand-in
+     - Total with the gates
+   * - coefficient table
+     - 2
+     - 5.380
+     - 5.380
+     - 0.452
+     - 6.000
+     - 11.832
+   * - pattern table
+     - 2
+     - 5.380
+     - 0.058
+     - 0.260
+     - 3.000
+     - 3.318
+   * - history bank
+     - 8
+     - 21.520
+     - 0.058
+     - 1.033
+     - 24.000
+     - 25.091
+   * - record FIFO macro
+     - 4
+     - 15.057
+     - 0.064
+     - 0.518
+     - 6.000
+     - 6.582
+   * - all
+     - 16
+     - 47.337
+     - 5.559
+     - 2.261
+     - 39.000
+     - 46.820
+
+The IR stand-in is the 39 mW of macro power that IR analysis assigns by
+macro type (`Floorplan`_). Sign-off adds it to each macro's power as well,
+so it is part of the figure that the goal applies to, and no gate changes
+it. The views alone give 2.8 to 3.9 mW a macro at full load.
+
+The gates remove 41.78 mW of the 41.96 mW on the gated pins, so we expect
+the block at about 81.5 mW on the workload, 8.5 mW under the goal. The gates
+hang where the 17 twin buffers that clock the early macros stand today.
+Those buffers draw 0.37 mW, and we expect the standard-cell power to change
+by less than that. The rest of the margin is for the gates' enable logic and
+for the changes that a new placement and clock tree bring.
+
+Two further measures were weighed against the same breakdown.
+
+.. list-table:: Expected saving of each measure on the workload at TT (estimates)
+   :header-rows: 1
+
+   * - Measure
+     - Saving
+     - Decision
+   * - gate the 18 macro clock pins on their access enables
+     - 41.8 mW
+     - taken
+   * - gate the coefficient tables' clocks on symbol valid
+     - 1.3 mW
+     - left out
+   * - hold the macros' address and data inputs while disabled (operand
+       isolation)
+     - under 0.01 mW in sign-off's figure
+     - dropped
+
+Symbol valid is high in 75.0% of cycles at 750 MBd, so a gate on it would
+keep 4.04 mW of the coefficient tables' 5.38 mW. That gate would sit on the
+early branch that the coefficient read is scheduled on, where its enable
+path has the least time, and the goal is met without it.
+
+The views charge 0.013 pJ for each transition of an address or data pin,
+and sign-off charges none of it on pins that a view declares as a bus. On
+the 14 gated macros those pins would come to 0.06 mW in the views, and the
+cells that drive all their inputs switch 0.011 mW in all. Holding these
+inputs therefore saves almost nothing, and operand isolation is not used.
+
+Every macro figure in this section is an estimate on the kit's typical-only
+views. Their clock power does not depend on the enable, which is what makes
+the gates pay. A compiled SRAM whose clock power falls while it is disabled
+would save less.
+
+Idle power of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured on release 1.3, the clock network takes 12.05 mW at full load,
+34.8% of the standard-cell power, against the 55% assumed above. Idle
+standard-cell power is 2.40 mW, 6.94% of full load.
+
+.. list-table:: Release 1.3 at TT, standard cells and macros as OpenSTA computes them without the IR stand-in (mW)
+   :header-rows: 1
+
+   * - Part
+     - Idle
+     - Full load
+   * - clock network
+     - 1.09
+     - 12.05
+   * - registers
+     - 0.87
+     - 14.28
+   * - combinational
+     - 0.45
+     - 8.30
+   * - macro clock pins
+     - 4.30
+     - 47.34
+   * - macro leakage
+     - 2.06
+     - 2.06
+
+At idle the macro clock power is the read clocks of the four FIFO macros,
+because ``clk_acq`` keeps running while ``match`` stops the write side.
+With the gates, ``ren_in`` stays low while no record flows, and idle macro
+power falls to the leakage. The idle limit counts standard cells only, and
+the gates change their share by less than 0.1 of a percentage point.
 
 
 Scan

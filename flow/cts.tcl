@@ -94,9 +94,12 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![string match *clk [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+        # An access gate drives its macro's pin alone; a root gate drives
+        # a whole branch.
         set gate ""
         foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]
+                    && [llength [$net getITerms]] == 2} {
                 set gate [$driver getInst]
             }
         }
@@ -104,9 +107,6 @@ foreach inst [$block getInsts] {
             lappend macro_clocks [list $iterm $net]
             $iterm disconnect
             continue
-        }
-        if {[llength [$net getITerms]] != 2} {
-            error "cts: access gate [$gate getName] drives more than [$inst getName]"
         }
         set gate_clock [$gate findITerm CLK]
         lappend access_gates [list $gate $iterm [$gate_clock getNet]]
@@ -329,15 +329,17 @@ dict for {net_name iterms} $early {
 }
 puts "cts: $twins twin buffers for early macros"
 
-# Access gates in the twins' place
+# Access gates behind twin buffers
 # Each gated SRAM clock pin is planned at the arrival of its scheduled net,
-# as a twin buffer would give it, so its gate stands where that twin would:
-# beside the buffer that drives the scheduled net, on that buffer's input.
-# The gate is at the tree's threshold voltage and sized for its one pin
-# (flow/settings.tcl). It is still slower than a twin, so where it leaves the
-# pin nearer the arrival one level further up than the planned one, it moves
-# up that level. Late macros lose hold at their inputs at the fast corner,
-# where the history and FIFO macros had 10 ps to spare in release 1.3.
+# as for an ungated macro, so it gets a twin of the buffer that drives that
+# net, and the twin drives the macro's access gate, which stands at the
+# macro's clock pin. The branch nets then carry one buffer input for each
+# gate, as in release 1.3; a gate's own clock pin is seven times heavier.
+# The gate at SLVT (flow/settings.tcl) adds its delay to the twin's, so
+# where that leaves the pin nearer the arrival one level further up than the
+# planned one, the twin moves up that level, unless that puts it on a root
+# net. Late macros lose hold at their inputs at the fast corner, where the
+# history and FIFO macros had 10 ps to spare in release 1.3.
 proc place_beside {inst driver} {
     lassign [$driver getLocation] x y
     $inst setLocation $x $y
@@ -348,7 +350,19 @@ proc pin_arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# Rehang a twin on the input of driver, as the same cell beside it
+proc hang_twin {twin driver} {
+    set keep [$twin isDoNotTouch]
+    $twin setDoNotTouch 0
+    replace_cell [$twin getName] [[$driver getMaster] getName]
+    $twin setDoNotTouch $keep
+    [$twin findITerm A] disconnect
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    place_beside $twin $driver
+}
+
 set gate_plans {}
+set gate_count 0
 foreach item $access_gates {
     lassign $item gate iterm branch
     set name [[$iterm getInst] getName]
@@ -370,40 +384,56 @@ foreach item $access_gates {
     if {$driver eq ""} {
         error "cts: no buffer drives [$target getName], the scheduled net of [$gate getName]"
     }
+
     set keep [$gate isDoNotTouch]
     $gate setDoNotTouch 0
     replace_cell [$gate getName] $access_gate_cell
     $gate setDoNotTouch $keep
-    [$gate findITerm CLK] connect [[$driver findITerm A] getNet]
-    place_beside $gate $driver
-    lappend gate_plans [list $gate $iterm $driver]
+    $gate setLocation [$pin xMin] [$pin yMin]
+    $gate setPlacementStatus PLACED
+
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin connect [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name clkbuf_gate_$gate_count -net_name clknet_gate_$gate_count \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    # insert_buffer appends a number to the names that it is given
+    set twin_net [$clock_pin getNet]
+    set twin [net_buffer $twin_net]
+    $twin rename clkbuf_gate_$gate_count
+    $twin_net rename clknet_gate_$gate_count
+    lappend gate_plans [list $gate $iterm $driver $twin]
+    incr gate_count
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set moved_up 0
 foreach plan $gate_plans {
-    lassign $plan gate iterm driver
+    lassign $plan gate iterm driver twin
     set planned [pin_arrival [$driver findITerm Y]]
     set arrival [pin_arrival $iterm]
+    # A twin stays off a root net, which the scan mux or a root gate drives:
+    # four twins of the clk_acq root buffer on the mux's net made every
+    # clk_acq register 30 ps later in a trial.
     set upper [net_buffer [[$driver findITerm A] getNet]]
-    set level "twin"
-    if {$upper ne ""} {
+    set level "twin of [$driver getName]"
+    if {$upper ne "" && [net_buffer [[$upper findITerm A] getNet]] ne ""} {
         set step [expr {[pin_arrival [$upper findITerm Y]] - [pin_arrival [$upper findITerm A]]}]
         if {$arrival - $planned > $step / 2.0} {
-            [$gate findITerm CLK] disconnect
-            [$gate findITerm CLK] connect [[$upper findITerm A] getNet]
-            place_beside $gate $upper
+            hang_twin $twin $upper
             estimate_parasitics -placement
-            set level [format "one level up (%.1f ps at the twin's place)" [expr {$arrival - $planned}]]
+            set level [format "twin of %s, one level up (%+.1f ps one level down)" [$upper getName] \
+                [expr {$arrival - $planned}]]
             set arrival [pin_arrival $iterm]
             incr moved_up
         }
     }
-    puts [format "cts: %s on %s, %s, SRAM pin %+.1f ps from its scheduled net" [$gate getName] \
-        [[[$gate findITerm CLK] getNet] getName] $level [expr {$arrival - $planned}]]
+    puts [format "cts: %s behind %s, %s, SRAM pin %+.1f ps from its scheduled net" [$gate getName] \
+        [$twin getName] $level [expr {$arrival - $planned}]]
 }
-puts "cts: [llength $gate_plans] access gates hung, $moved_up of them one level up"
+puts "cts: [llength $gate_plans] access gates hung, $moved_up twins one level up"
 
 # Port budgets follow the tree
 # The SDC is read again with the tree built, so the port delays count from

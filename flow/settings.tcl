@@ -127,10 +127,10 @@ set scan_buffer_cell BUFx2_ASAP7_75t_L
 set clock_port_buffer BUFx12f_ASAP7_75t_SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-# SRAM access gates drive one macro clock pin (25 fF) and its wire. There
-# ICGx5 at SLVT takes about 47 ps at SS and 26 ps at FF, x4 4 ps more, and
-# x1 to x3 12 to 90 ps more.
-set access_gate_cell ICGx5_ASAP7_75t_SL
+# An SRAM access gate stands at its macro's clock pin (25 fF) with a short
+# stub, 30 fF in all. There ICGx8DC at SLVT takes about 30 ps at SS and
+# 17 ps at FF, against 47 and 26 ps for ICGx5.
+set access_gate_cell ICGx8DC_ASAP7_75t_SL
 set setup_margin 10
 set hold_margin 10
 

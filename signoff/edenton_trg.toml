@@ -87,3 +87,8 @@ reason = "held by the hclk side from the request toggle until the answer, and ca
 scheme = "qualified"
 from = ["u_ch*.u_regs.ans_error", "u_ch*.u_regs.ans_rdata"]
 reason = "held by the clk_smp side from the answer toggle until the next request, and captured in hclk after the synchronized toggle"
+
+# Workload power at TT, release 1.4's own target (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 90.0
