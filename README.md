@@ -308,12 +308,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs four branches side by side:
+It runs three branches side by side:
 
 - `signoff run signoff/edenton_trg.toml --only lock,design,bench,coverage,mutants`
   (coverage must reach 90% of lines and of branches),
-- `signoff run signoff/edenton_trg_eco1.toml --only lock,design,bench` on
-  the patched copy of the sources that `make eco1_source` writes,
 - the flow through scan stitching, then `signoff run --early` on the
   stitched database and `make check_floorplan` with its bad input, these
   three side by side,
@@ -331,10 +329,9 @@ commit 36d4bb3 in 14 minutes beside run r15's ECO rounds and at commit
 8c861f6 in 18 minutes beside the release run of 1.3. A kept build folder takes a few
 minutes, since each stage is stamped by the content of its inputs.
 
-`make signoff` rebuilds every stage of release 1.2 from synthesis to the
-GDS, runs the whole sign-off command and the own checks on its final
-database and netlist (`make signoff_base`), and then does the same for
-ECO 1 on that database (`make eco1_signoff`). It ends on both verdicts. It took 3 h 23 min on
+`make signoff` rebuilds every stage from synthesis to the GDS, runs the
+whole sign-off command, and then the own checks on the RTL, the final
+database and netlist, and the power breakdown of the sign-off run. It took 3 h 23 min on
 seven threads in run r9, 3 h 27 min to the GDS in run r11, whose ECO
 route needed three attempts in its func round, and 2 h 59 min to the GDS in
 run r13, of which the ECO took 1 h 41 min. A detailed route of this block holds up to 27 GB,
@@ -355,18 +352,6 @@ their databases in `build/flow` are:
 | fill, netlist, DEF, SPEF | `final` | `10_final.odb`, `results/` |
 | GDS, then the hand-off views | `gds`, `views` (`handoff`) | `results/final.gds`, `build/handoff` |
 
-ECO 1 has its stages in `build/eco1`, each redone when its inputs' content
-changes:
-
-| Stage | Target | Output |
-|---|---|---|
-| patched copy of the RTL, testbench and model (`eco/rf1.patch`) | `eco1_source` | `src/` |
-| synthesis of the patched RTL with the flow's settings, for `equiv` | `eco1_synth` | `1_synth.v` |
-| the spare cells joined to the tap's step logic (`eco/rf1_edit.tcl`) | `eco1` | `rf1_edit.odb`, `rf1_nets.txt` |
-| the changed nets routed alone, every other net held, then checked with the router's checker on the edited database (`eco/rf1_route.py`) | `eco1` | `rf1_route.odb` |
-| netlist, DEF, SPEF, GDS (`eco/rf1_final.tcl`) | `eco1` | `10_final.odb`, `results/` |
-| hand-off views | `eco1_handoff` | `build/eco1_handoff` |
-
 `make handoff RUN=r13` writes what chip integration takes into
 `build/handoff`, from the final database and its results, and never rebuilds
 a stage: the GDS, the abstract LEF, the scan-inserted netlist and its SPEF,
@@ -386,18 +371,21 @@ Each stage is redone when its inputs' content changes. The own checks are
 `four_state_reset`, `loop_latency` (RTL), `loop_latency_netlist`,
 `scan_shift`, `clock_check` (SS, TT and FF), `hold_area`, `vt_mix` and
 `idle_power`, each with its bad input under `check_bad_inputs` or
-`check_own_bad_inputs`, and `make handoff` checks its folder and its bad
+`check_own_bad_inputs`, which also runs `access_gate_bad` (the access
+gates' assertions on two broken copies of the RTL) and the bad inputs of
+`power_breakdown`, and `make handoff` checks its folder and its bad
 input. Other targets are `make bench`, `make function`, `make early`,
 `make unit` (the unit benches), `make cases` (regenerates `tests/cases` from
 `model/`), `make picture` (the layout shaded by unit and the spare cells, 1,600 pixels wide), `make tree_picture` (a clock tree from the tree stage's report), `make empty_area` (the empty area of the rows in
 the picture's database) and `make size_table` (cells by unit, for the
 specification). `python3 model/long_run.py`
 runs the long receiver-model run with a detector bias, and `make
-model_long_run` runs it at +3 and -3 LSB with `PRE_ADAPT` on the released
-and the patched model, which must miss and keep the stamp tolerance. `make
-eco1_compare` compares the ECO's clock arrivals and worst paths with
-release 1.2's, and `make eco1_picture` draws the ECO's database and its two
-changed sites.
+model_long_run` runs it at +3 and -3 LSB with `PRE_ADAPT`, once with the
+precursor tap unbounded as in release 1.2, which must miss the stamp
+tolerance, and once with the aligned block, which must keep it. `make
+power_breakdown POWER_RUN=build/signoff/full` splits a sign-off run's
+power by macro and pin class, standard-cell group and unit
+(`scripts/power_breakdown`).
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in
@@ -418,7 +406,6 @@ outside the checkout.
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | own checks, the hand-off manifest and check, the size table and the layout picture |
-| `signoff/` | the sign-off configurations of the block and of ECO 1, the locked limits and the pending list |
-| `eco/` | ECO 1: the patch of RTL, testbench and model, its design file, and the edit, route, check and view scripts |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and run records |
