@@ -344,6 +344,19 @@ access_gate_bad:
 	    echo "access_gate_bad: $$case fails the bench with '$$message'"; \
 	done
 
+# Clock arrival and worst input slack at each SRAM macro, setup at SS and
+# hold at FF, each corner in a session of its own (a report, not a check)
+.PHONY: macro_pins
+macro_pins:
+	mkdir -p build/checks
+	for corner in slow fast; do \
+	    CORNER=$$corner DATABASE=$(abspath $(CHECK_DB)) SPEF=$(abspath $(CHECK_SPEF)) \
+	        OUT=$(abspath build/checks)/macro_pins_$$corner.csv $(STAGE_ENV) \
+	        timeout 1200 $(CHECK_OPENROAD) scripts/clock_tree/macro_pins.tcl > build/checks/macro_pins_$$corner.log 2>&1 \
+	        || { tail -n 5 build/checks/macro_pins_$$corner.log; exit 1; }; \
+	done
+	cat build/checks/macro_pins_slow.csv build/checks/macro_pins_fast.csv
+
 # Power breakdown of a sign-off run: macros by pin, standard cells by group and unit
 .PHONY: power_breakdown power_breakdown_bad
 POWER_RUN ?= build/signoff/full
