@@ -325,6 +325,8 @@ check_own_bad_inputs:
 	tclsh scripts/idle_power/idle_power.tcl -edit tests/cases/idle_power_bad/open_root_gates.tcl $(IDLE_RUN) \
 	    | tail -n 1 | grep -q '^FAIL idle_power: idle [0-9.]* mW of full load [0-9.]* mW, [0-9.]*%, limit 15%$$'
 	$(MAKE) --no-print-directory access_gate_bad power_breakdown_bad
+	python3 scripts/power_breakdown/macro_ir.py tests/cases/macro_ir_bad \
+	    | tail -n 1 | grep -q '^FAIL macro_ir: .*VDD.voltage.csv holds 2 macros, not 16$$'
 
 # The access gates' assertions on two broken copies of the RTL: a gate whose
 # enable is tied high clocks its macro without the enable, and one tied low
@@ -343,6 +345,11 @@ access_gate_bad:
 	        || { echo "FAIL access_gate_bad: $$case did not fail with '$$message'"; exit 1; }; \
 	    echo "access_gate_bad: $$case fails the bench with '$$message'"; \
 	done
+
+# Worst static IR drop at each SRAM macro in a sign-off run (a report)
+.PHONY: macro_ir
+macro_ir:
+	python3 scripts/power_breakdown/macro_ir.py $(POWER_RUN)
 
 # Clock arrival and worst input slack at each SRAM macro, setup at SS and
 # hold at FF, each corner in a session of its own (a report, not a check)
@@ -429,7 +436,7 @@ signoff: $(BUILD)/results/final.gds
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(if $(RECORD),--record) --out build/signoff/full; \
 	    echo $$? > build/signoff/full.status
 	$(MAKE) --no-print-directory four_state_reset loop_latency check_bad_inputs
-	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power power_breakdown check_own_bad_inputs
+	$(MAKE) --no-print-directory clock_check hold_area vt_mix scan_shift loop_latency_netlist idle_power power_breakdown macro_ir check_own_bad_inputs
 	test "$$(cat build/signoff/full.status)" = 0
 
 # Long runs of the receiver model at a phase-detector bias (not in CI, about
