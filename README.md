@@ -26,13 +26,23 @@ ECO 1 with the reconnected spare cell and the changed wires.
 
 ## Release
 
-Release 1.4, power recovery by clock gates at the SRAM macros, is in work
-on main and is not signed off. Its first step folds ECO 1's patch into the
-sources: `rtl/`, `tb/` and `model/` now carry the RF1 fix, `make signoff`
-builds the block from them, and the ECO's scripts, design file and sign-off
-configuration have left main. Release 1.3 is rebuilt by `make signoff` at
-its release commit, 8c861f6, which still holds them. The figures below are
-release 1.3's.
+Release 1.4 adds access clock gates at 14 of the 16 SRAM macros (18 gates,
+specification, SRAM access gates and Power) and folds ECO 1's fix into the
+sources. Run r17 (`make signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7` in a
+clean clone of commit 93b19c0 with an empty build folder, 2 h 57 min to
+the GDS) gave `SIGNOFF PASS edenton_trg: 28 passed`, with power on the
+workload at TT of 81.62 mW against the goal of 90 (release 1.3: 123.2 mW;
+macros 46.82 mW against 88.60), and every own check passed: clock check
+(insertion 270.0 ps at SS, nominal tree 249.9 ps, skew 36.1 / 7.9 / 6.4
+ps, worst offset -20.5 ps), hold buffers 2.16%, SLVT 6.47%, idle 6.86% of
+full load, scan 16 chains, loop 12 cycles, four-state reset 0 unknown.
+Setup func +26.6 ps SS (1.3: +37.2), hold func +7.3 ps FF (1.3: +9.8),
+IR drop 0.60% (1.3: 1.20%). `runs/signoff.csv` is r17's. **Not yet
+released:** `signoff run --release` at commit 1a9ea82 was started but had
+not finished when work stopped, `make handoff RUN=r17` and the 1.4 change
+note of the integration notes were not done, and `doc/layout.png` is still
+release 1.3's. Release 1.3 is rebuilt by `make signoff` at its release
+commit, 8c861f6. The target table below is release 1.3's.
 
 Release 1.3 is commit 8c861f6. It is release 1.2's layout with ECO 1, a
 metal-only fix for design review RF1 (below). At that commit `signoff run
