@@ -98,6 +98,7 @@ module trg_record_builder
   logic [11:0] check_word_lag;
   logic [7:0]  close_lag;
   logic        frames_needed;
+  logic        words_needed;
   logic        words_lost_now;
   logic        entry_lost_now;
   logic        check_ok;
@@ -154,10 +155,15 @@ module trg_record_builder
   // lost while it is below half the range. The watch runs every cycle of an open
   // record, and a lag grows by one at most per cycle, so it is caught in time.
   assign word_lag = word_count - next_read;
-  assign words_lost_now = ~word_lag[11] & (word_lag > 12'd1024);
   assign entry_lag = frames_started - frame_number;
   assign frames_needed = (last_frame - frame_number) < 8'd128;
   assign entry_lost_now = frames_needed & ~entry_lag[7] & (entry_lag > 8'd8);
+
+  // A word counts as lost only while the record still has to read it, that is
+  // the rest of the frame being sent or a frame still to come. Words read before
+  // a stall may be overwritten without harm.
+  assign words_needed = frames_needed | (history_left != 9'd0);
+  assign words_lost_now = words_needed & ~word_lag[11] & (word_lag > 12'd1024);
 
   assign lost_next = ~(reset | clear | (state == IDLE)) & (lost | words_lost_now | entry_lost_now);
 
@@ -400,10 +406,10 @@ module trg_record_builder
         end
 
         FRAME_WAIT: begin
-          if (all_sent) begin
-            end_status <= END_COMPLETE;
-          end else if (lost || entry_lost_now) begin
+          if (lost || entry_lost_now) begin
             end_status <= END_OVERWRITTEN;
+          end else if (all_sent) begin
+            end_status <= END_COMPLETE;
           end else if (stop || !armed) begin
             end_status <= END_STOPPED;
           end else if (frame_ready) begin
