@@ -212,7 +212,8 @@ AHB-Lite slave
 
 The slave serves 32-bit word accesses only. An access with ``hsize`` other
 than 3'b010, with ``haddr[1:0]`` not zero, or to an address that nothing
-decodes gets ERROR after one wait state. ``hburst``, ``hprot`` and
+decodes gets ERROR after two wait states, one cycle with ``hreadyout`` low
+and OKAY, then the two-cycle ERROR response. ``hburst``, ``hprot`` and
 ``hmastlock`` are ignored, and a SEQ transfer is served like a NONSEQ one.
 IDLE and BUSY transfers get a zero-wait OKAY. ERROR is the standard
 two-cycle response, and a write answered ERROR changes nothing.
@@ -245,7 +246,8 @@ accept any number of wait states below the time-out. A channel offset that
 decodes to nothing, or a table access that the rules below refuse, is
 answered ERROR by the channel after the same round trip.
 
-A channel access gets ERROR at once, that is after one wait state, while that
+A channel access gets ERROR at once, that is after two wait states (one cycle
+with ``hreadyout`` low and OKAY, then the two-cycle ERROR response), while that
 channel's ``clk_smp`` domain is in reset, or while its handshake is being
 cleared (``DOMAIN_STATUS``). If no answer returns, the first ERROR cycle
 follows the 64th ``hclk`` edge after the address phase, so a timed-out access
@@ -360,7 +362,7 @@ value clears a counter. An offset not listed gets ERROR.
      - ``LOCK_CFG``
      - RW
      - [7:0] ``LOCK_RUN``, correct groups for lock [64], [15:8]
-       ``LOCK_ERRORS``, idle groups in 256 that may be non-zero [16]
+       ``LOCK_ERRORS``, non-zero idle groups allowed in 256 idle groups [16]
    * - 0x018
      - ``RECORD_CFG``
      - RW
@@ -376,11 +378,11 @@ value clears a counter. An offset not listed gets ERROR.
    * - 0x024
      - ``FRAME_COUNT``
      - RO, a write clears
-     - frames ended, good or not [0]
+     - frames ended, good or not, aborted frames included [0]
    * - 0x028
      - ``FCS_ERROR_COUNT``
      - RO, a write clears
-     - frames ended with a bad FCS [0]
+     - frames ended with a bad FCS, aborted frames included [0]
    * - 0x02C
      - ``TRIGGER_COUNT``
      - RO, a write clears
@@ -449,12 +451,15 @@ Coefficient table
 ~~~~~~~~~~~~~~~~~
 
 An entry is at offset 0x1000 + 8 x phase + 4 x half. Half 0 holds taps 0 and
-1 (entry bits [31:0]), half 1 taps 2 and 3 (bits [63:32]). A write of half 0
+1 (entry bits [31:0]), half 1 taps 2 and 3 (bits [63:32]), with tap k in
+entry bits [16k+15:16k]. A write of half 0
 is staged, and a write of half 1 writes the half 1 data and the staged word
 together into the addressed entry. The staging register belongs to no phase,
-so software writes half 0 and then half 1 of the same phase. A read returns
-the addressed half of the entry in the SRAM. Any access while ``RUN`` is 1
-gets ERROR and changes nothing, the staging register included.
+so software writes half 0 and then half 1 of the same phase. The staging
+register is not reset, so after a ``clk_smp`` reset software writes half 0
+before half 1. A read returns the addressed half of the entry in the SRAM.
+Any access while ``RUN`` is 1 gets ERROR and changes nothing, the staging
+register included.
 
 Pattern table
 ~~~~~~~~~~~~~
@@ -464,8 +469,10 @@ An entry is at offset 0x2000 + 32 x offset + 4 x word, for frame offsets 0 to
 ``k`` uses value bits [16k+7:16k] and mask bits [16k+15:16k+8], and a mask
 bit of 1 means compare. Writes of words 0 to 6 are staged, and a write of
 word 7 writes the entry at its offset from the seven staged words and its own
-data. A read returns the addressed word of the entry in the SRAM. Any access
-while ``ARM`` is 1 gets ERROR and changes nothing.
+data. The staging registers are not reset, so after a ``clk_smp`` reset
+software writes words 0 to 6 before word 7. A read returns the addressed word
+of the entry in the SRAM. Any access while ``ARM`` is 1 gets ERROR and
+changes nothing.
 
 
 Trigger outputs
@@ -491,8 +498,10 @@ on ``clk_acq``. A word moves on a rising edge where ``rec_valid`` and
 ``rec_ready`` are both high. While ``rec_valid`` is high and ``rec_ready``
 low, ``rec_data`` and ``rec_valid`` hold. ``rec_ready`` may be held low for
 any time, and the records then back up into the FIFO and the history. The
-stream sends at most one word every three ``clk_acq`` cycles, so
-``rec_valid`` falls between words even when ``rec_ready`` stays high. The
+stream sends at most one word every three ``clk_acq`` cycles (every second
+cycle for the zero words and end word that close a record cut by a
+``clk_smp`` reset), so ``rec_valid`` falls between words even when
+``rec_ready`` stays high. The
 word layout is given in the specification's record section
 (:doc:`specification`). ``rec_valid`` is low while either domain of the FIFO
 is in reset and until both are out of it and the FIFO has been flushed,

@@ -414,8 +414,9 @@ The PAM3 symbols are -1, 0 and +1. 3B2T maps a group
      - (+1, +1)
 
 The pair (0, 0) carries no data and marks a control pair. The side-stream
-scrambler is a 33-bit LFSR with the master polynomial 1 + x^13 + x^33 or the
-slave polynomial 1 + x^20 + x^33. A link uses one of them, and the receiver
+scrambler is a 33-bit LFSR with the master polynomial 1 + x^13 + x^33
+(s[n] = s[n-13] XOR s[n-33]) or the slave polynomial 1 + x^20 + x^33
+(s[n] = s[n-20] XOR s[n-33]). A link uses one of them, and the receiver
 tries both. The scrambler steps three times per pair, control pairs
 included, and its three output bits are XORed with the group (the first
 with ``b0``). Idle plaintext is all zero, so an idle link sends the
@@ -478,13 +479,15 @@ consecutive correct groups declare lock on the first hypothesis to get
 there, and on the lowest index if two get there in the same cycle. From then
 on the locked LFSR runs free. With the default ``LOCK_RUN`` of 64, lock takes
 about 75 groups of idle (150 symbols, 0.2 us at 750 MBd and 2.3 us at
-66.67 MBd, derived).
+66.67 MBd, derived) once the decisions are right. Mueller-Muller acquisition
+can hang from some start phases. Where ``LOCKED`` has not risen within
+100 us of setting ``RUN``, software clears ``RUN`` and sets it again.
 
 After lock the PCS marks the groups that must carry idle plaintext, and the
-descrambler counts them in windows of 256, starting at lock. Lock is dropped
-as soon as more than ``LOCK_ERRORS`` of the idle groups in the current window
-are non-zero. The windows do not slide, so a burst of errors split across two
-windows can hold up to twice the limit without a drop. A frame in progress
+descrambler counts them in windows of 256 idle groups, starting at lock. Lock
+is dropped as soon as more than ``LOCK_ERRORS`` of the idle groups in the
+current window are non-zero. The windows do not slide, so a burst of errors
+split across two windows can hold up to twice the limit without a drop. A frame in progress
 when lock drops is aborted, and every hypothesis starts its search again. The
 locked hypothesis is reported in ``STATUS`` as its pair alignment, polarity
 and polynomial.
@@ -504,7 +507,8 @@ the end delimiter. Eight groups carry exactly three bytes, so each byte is
 picked from the last four groups at a fixed position. A start delimiter
 inside a frame aborts the old frame and starts a new one. A control pair
 followed by anything but a delimiter pair, or a loss of lock, aborts the
-frame, and the bad delimiter also counts as one idle error. Every data group
+frame, and the bad delimiter also counts as one idle error. The pair after
+the control pair belongs to the bad delimiter. Every data group
 outside a frame is an idle group for the drop rule.
 
 The 1000BASE-T1 decoder (``trg_pcs_80b81b``) first finds the RS-FEC frame
@@ -578,13 +582,16 @@ When a frame triggers and no record is open, the record builder
 the trigger frame, then ``POST_FRAMES`` frames as they arrive, in time order,
 and closes the record with an end word. The earlier frames are looked up
 newest first, and the search stops at the first one that is gone. Every frame
-that ends is counted as a following frame, good or not. A trigger while a
+that ends is counted as a following frame, good or not, aborted ones
+included. A trigger while a
 record is open is counted in ``TRIGGER_MISSED`` and starts no second record.
 The builder stalls while the record FIFO is full.
 
 The stream is made of 128-bit words. Each frame is sent as a frame header and
 ``ceil(length / 16)`` data words, byte 0 of the frame in bits [7:0] of its
-first data word and the last data word padded with zeros. A frame header is
+first data word and the last data word padded with zeros. An aborted frame
+holds the whole bytes delivered before the abort, and its length counts them.
+A frame header is
 followed by exactly that many data words whatever happens to the record, so
 the stream can always be parsed by its lengths. If history overwrites a frame
 that the record still needs, the builder fills the rest of the frame it is
@@ -607,7 +614,8 @@ meanwhile.
    * -
      - [95:88]
      - record number, counting from 0 after the ``clk_smp`` reset and
-       wrapping at 256
+       wrapping at 256. Every record opened is counted, so records dropped by
+       a ``clk_acq`` reset leave a gap.
    * -
      - [87:72]
      - conditions that matched the trigger frame and are enabled
@@ -625,8 +633,8 @@ meanwhile.
      - length in bytes
    * -
      - [79:72]
-     - status: bit 0 FCS good, bit 1 aborted, bit 2 too long, bit 3 trigger
-       frame
+     - status: bit 0 FCS good, bit 1 aborted, bit 2 too long, bit 3 the
+       record's own trigger frame
    * -
      - [71:64]
      - zero
@@ -659,9 +667,10 @@ meanwhile.
 
 A record of seven 1518-byte frames takes 1 + 7 x 96 + 1 = 674 words, and the
 largest record (seven frames of 2040 bytes) takes 905 words. The record
-stream sends at most one word every three ``clk_acq`` cycles, 17 Gb/s, far
-more than a 1 Gb/s link, so only back-pressure on ``rec_ready`` can hold a
-record long enough for its following frames to overwrite history. When that
+stream sends at most one word every three ``clk_acq`` cycles, 17 Gb/s (every
+second cycle only for the words that close a record cut by a ``clk_smp``
+reset), far more than a 1 Gb/s link, so only back-pressure on ``rec_ready``
+can hold a record long enough for its following frames to overwrite history. When that
 happens the record ends with status 1.
 
 
