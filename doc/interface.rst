@@ -200,6 +200,8 @@ that ``C``.
 
 A trigger stamp agrees with the reference model's symbol time within 128
 units of 1/256 sample at 1000BASE-T1 and within 512 units at 100BASE-T1. At
+100BASE-T1 the tolerance holds for frames that start 1,500 symbols (22.5 us)
+or more after ``LOCKED`` rises. At
 1000BASE-T1 this holds with ``PRE_ADAPT`` set as well as clear, for a
 phase-detector bias of up to 3 LSB either way, because the adapting
 precursor tap stays in the aligned block of 64 values that holds its

@@ -352,6 +352,14 @@ units of the model's stamps at 1000BASE-T1 and within 103 units at
 100BASE-T1. Both limits are well below one cycle (2048 units), so
 an offset of a cycle or a symbol in the pipeline is caught.
 
+The recovered phase is still settling when ``LOCKED`` rises. At 100BASE-T1
+the tolerance holds for frames that start 1,500 symbols (22.5 us) or more
+after ``LOCKED`` rises. The receiver model, from eight start phases and
+eight seeds, stays within 512 units from 757 symbols after ``LOCKED`` and
+within 257 units from 1,500 on (``python3 model/lock_settling.py``). At
+1000BASE-T1 it stays within 128 units from 382 symbols on, and block lock
+comes later than that.
+
 The tolerance also holds with ``PRE_ADAPT`` set, for a detector bias of up
 to 3 LSB either way, because the precursor tap keeps to its block of 64
 (Adaptation). In the long model run the worst stamp was 102.5 units, with
