@@ -160,6 +160,22 @@ CASES = {
                  (79, "plain"), (20, "plain"), (300, "plain"), (37, "broadcast"), (200, "plain"),
                  (60, "plain"), (50, "broadcast"), (1518, "address")],
     },
+    # A record held back until five long frames have put 1065 history words
+    # behind its following frame. That frame has 125 record data words in
+    # overwrite_cut and 120 in overwrite_whole, where the held record ends
+    # exactly at its last data word.
+    "overwrite_cut": {
+        "rate": "1000BASE-T1", "baud": 750.0, "ppm": 0.0, "polynomial": "master",
+        "seed": 7505, "lead_in_cycles": 20000, "trail_cycles": 3000, "gap": (2, 3),
+        "pre": 0, "post": 1,
+        "plan": [(100, "address"), (2000, "plain")] + [(1700, "plain")] * 5,
+    },
+    "overwrite_whole": {
+        "rate": "1000BASE-T1", "baud": 750.0, "ppm": 0.0, "polynomial": "slave",
+        "seed": 7506, "lead_in_cycles": 20000, "trail_cycles": 3000, "gap": (2, 3),
+        "pre": 0, "post": 1,
+        "plan": [(100, "address"), (1909, "plain")] + [(1700, "plain")] * 5,
+    },
 }
 
 
