@@ -274,3 +274,36 @@ are typical-only, so every figure that rests on them is an estimate.
      - 77,724 (r16)
      - 10,927 (r16)
      - :doc:`b1_power_breakdown`
+   * - c2
+     - commit f5cb703 placed and stitched; tree stage alone, three trials
+     - clock tree; the access gates' place decided (gate at the macro pin, driven by the twin)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - :doc:`c2_access_gate_trials`
+   * - r17
+     - commit 93b19c0, empty build folder, 7 threads
+     - GDS and sign-off, SIGNOFF PASS; every own check passes; power 81.62 mW
+     - +26.6
+     - 0
+     - +7.3 (FF func)
+     - 0
+     - 0
+     - 77,360
+     - 10,913
+     - :doc:`r17_access_gates`
+   * - r18
+     - commit 12cfe86 for the flow, 598c520 for sign-off, empty build folder, 10 threads
+     - GDS and sign-off, SIGNOFF PASS; every own check passes; power 81.51 mW; release 1.4
+     - +41.2
+     - 0
+     - +7.8 (FF shift, output hold)
+     - 0
+     - 0
+     - 77,315
+     - 10,906
+     - :doc:`r18_release_1_4`

@@ -2,19 +2,19 @@ name,figure,value
 edenton_trg,bench_load_end_ns,144579
 edenton_trg,bench_load_start_ns,72929
 edenton_trg,bench_symbol_rate_mbd,750.087
-edenton_trg,cell_area_um2,10912.5
+edenton_trg,cell_area_um2,10906
 edenton_trg,core_area_um2,41287.8
 edenton_trg,die_area_um2,42255
 edenton_trg,excepted_endpoints,400
 edenton_trg,exceptions,15
-edenton_trg,hold_slack_ns,0.007268
+edenton_trg,hold_slack_ns,0.007754
 edenton_trg,max_delays_ns,1
 edenton_trg,period_ns,1
-edenton_trg,power_mw,81.6202
-edenton_trg,setup_slack_ns,0.026614
-edenton_trg,synth_cells,72827
+edenton_trg,power_mw,81.5121
+edenton_trg,setup_slack_ns,0.041208
+edenton_trg,synth_cells,73158
 edenton_trg,timed_endpoints,47720
-edenton_trg,wire_length_um,534827
+edenton_trg,wire_length_um,536824
 edenton_trg_eco1,bench_load_end_ns,144579
 edenton_trg_eco1,bench_load_start_ns,72929
 edenton_trg_eco1,bench_symbol_rate_mbd,750.087
