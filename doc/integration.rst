@@ -7,14 +7,18 @@ scan chains inside, and the chip reaches it only through its pins. The block
 is signed off alone in both modes, ``func`` and ``shift``, at SS, TT and FF,
 and the port budgets below are what the chip has to meet at those pins.
 
-The figures come from run r13, the run of release 1.2, a ``make signoff``
-from an empty build folder that gave SIGNOFF PASS with every own check
-passing (`Changes from release 1.1`_). Run r15 rebuilt release 1.2 to the
-same databases. Release 1.3 (run r16) is a metal-only ECO on that layout,
-and its views match release 1.2's in every figure below, as `Changes from
-release 1.2`_ shows. The supply pins were read from run
-r7's abstract LEF, and its size is unchanged since then. Each table names
-the run and the tool behind its figures. Limits are the
+The figures come from run r18, the run of release 1.4. It built the block
+from an empty build folder to the GDS (``make gds``) and then ran ``make
+signoff`` on that build, which gave SIGNOFF PASS with every own check
+passing. The GDS was built at commit 12cfe86 and sign-off ran at commit
+598c520, whose RTL, flow and constraints are the same. Release 1.4 is a new
+layout (`Changes from release 1.3`_). Each table names the run and the tool
+behind its figures, and a table that run r18 left as it was in release 1.3
+says so in its caption. The abstract LEF is written by ``make handoff``
+with the other views. What these notes say of it was checked on an abstract
+written the same way from run r18's final database, which has the size
+(106,139 bytes), the pins and the blockages of run r7's. The sections on
+earlier releases keep the figures of their own runs. Limits are the
 specification's (:doc:`specification`, Targets), and the ports and registers
 are specified in :doc:`interface`.
 
@@ -27,7 +31,7 @@ channel 1 the north half, each with its eight SRAM macros along its outer
 edge, and the clock root and the AHB slave sit on the horizontal midline (y =
 93.825 um).
 
-.. list-table:: Outline (run r13, ``3_floorplan.odb``)
+.. list-table:: Outline (run r18, ``3_floorplan.odb``)
    :header-rows: 1
    :widths: 30 40 30
 
@@ -44,16 +48,19 @@ edge, and the clock root and the AHB slave sit on the horizontal midline (y =
      - 1.296 um west and east, 1.080 um south and north
      - ``flow/settings.tcl``
    * - aspect ratio, starting utilization
-     - 1.200:1, 52.05%
+     - 1.200:1, 52.07%
      - ``3_floorplan.odb``, with the cells counted as ``make
        check_floorplan`` counts them (no taps or endcaps)
 
-Only the starting utilization differs from run r7's 51.94%, because the scan
-netlist has more cell area while the core still rounds to the same 687 rows.
+The die and the core are the same in run r18 as in release 1.3. Only the
+starting utilization differs from run r13's 52.05%, because the scan netlist
+of release 1.4 has about 9 um² more cell area, while the core still rounds to
+the same 687 rows.
 
 The abstract LEF blocks all layers from M1 to M9 over the outline, apart from
-a strip 0.373 um high along the south edge. The chip therefore routes no wire
-across the block.
+a strip 0.373 um high along the south edge (run r7's LEF, and the abstract
+of run r18's final database). The chip therefore
+routes no wire across the block.
 
 
 Signal pins
@@ -72,9 +79,9 @@ edge, and the scan ports may use any part of it. Within these regions the
 flow's pin placer chose the positions, and no bus is in bit order. The second
 table gives the order.
 
-.. list-table:: Signal pins (run r13, ``3_floorplan.odb``). Centres in um,
-   y from the south edge on the west and east edges, x from the west edge on
-   the north edge
+.. list-table:: Signal pins (run r18, ``3_floorplan.odb``, the same as in
+   release 1.3). Centres in um, y from the south edge on the west and east
+   edges, x from the west edge on the north edge
    :header-rows: 1
    :widths: 30 8 8 10 10 34
 
@@ -302,16 +309,17 @@ table gives the order.
      - 224.412
      -
 
-Every pin has the same position as in run r7, and the database after global
-routing (``8_grt.odb``) holds the same pins.
+Every pin has the same position as in runs r7 and r13, and the databases
+after global routing (``8_grt.odb``) and at the end (``10_final.odb``) of run
+r18 hold the same pins.
 
 The slave serves each beat as a single transfer. ``hburst``, ``hprot``,
 ``hmastlock`` and ``htrans[0]`` therefore reach no logic, and the pin placer
 put them at the east end of the AHB region.
 
-.. list-table:: Bit order along the edge (run r13, ``3_floorplan.odb``), from
-   south to north on the west and east edges and from west to east on the north
-   edge
+.. list-table:: Bit order along the edge (run r18, ``3_floorplan.odb``, the
+   same as in release 1.3), from south to north on the west and east edges
+   and from west to east on the north edge
    :header-rows: 1
    :widths: 22 78
 
@@ -370,7 +378,7 @@ put them at the east end of the AHB region.
    * - ``scan_out[15:0]``
      - 8 9 15 0 4 3 11 10 12 6 5 13 14 1 2 7
 
-Every bus has the same bit order as in run r7.
+Every bus has the same bit order as in runs r7 and r13.
 
 
 Power
@@ -381,8 +389,8 @@ only, as 21 straps each that run the height of the core. M9 runs north to
 south in ASAP7, and the chip's M9 straps, running the same way, can land on
 the pins directly.
 
-.. list-table:: Supply pins (run r7, abstract LEF). x in um from the west
-   edge, k = 0 to 20
+.. list-table:: Supply pins (run r18, ``8_grt.odb`` and ``10_final.odb``, the
+   same as in run r7's abstract LEF). x in um from the west edge, k = 0 to 20
    :header-rows: 1
    :widths: 10 10 10 40 30
 
@@ -470,7 +478,7 @@ if the 2.5% is to hold from the chip's supply to the cells of the block, at
 the same power. What the chip grid actually drops there depends on both copies
 and their neighbours, and is found at chip level.
 
-.. list-table:: Conditions of the static IR drop analysis (run r13, sign-off)
+.. list-table:: Conditions of the static IR drop analysis (run r18, sign-off)
    :header-rows: 1
    :widths: 40 60
 
@@ -479,9 +487,9 @@ and their neighbours, and is found at chip level.
    * - supply at the pins
      - 0.7 V, ideal at each of the 21 pins of each net
    * - power
-     - 123.2 mW on the workload at TT, 88.6 mW of it in the 16 macros
+     - 81.5 mW on the workload at TT, 46.8 mW of it in the 16 macros
 
-.. list-table:: Static IR drop (run r13, sign-off; the same as runs r9 and r11)
+.. list-table:: Static IR drop (run r18, sign-off)
    :header-rows: 1
    :widths: 10 22 34 14 20
 
@@ -491,15 +499,50 @@ and their neighbours, and is found at chip level.
      - Share of the 2.5%
      - Left for the chip grid
    * - ``VDD``
-     - 8.39 mV, 1.20%
-     - ``u_ch0.u_record_fifo.u_low.u_macro`` (200.47, 18.00)
-     - 48%
-     - 9.11 mV, 1.30%
+     - 4.19 mV, 0.60%
+     - ``u_ch0.u_coef_table.u_macro`` (20.25, 22.22)
+     - 24%
+     - 13.31 mV, 1.90%
    * - ``VSS``
-     - 7.98 mV, 1.14%
-     - ``u_ch1.u_record_fifo.u_low.u_macro`` (200.47, 170.04)
-     - 46%
-     - 9.52 mV, 1.36%
+     - 4.03 mV, 0.58%
+     - ``u_ch1.u_coef_table.u_macro`` (20.25, 165.82)
+     - 23%
+     - 13.47 mV, 1.92%
+
+The worst drop now lies at the coefficient tables, the only macros whose
+clock pins still toggle in every cycle. Each macro draws 1.6 to 5.9 mW in
+this analysis, 1.5 or 3.0 mW of it the stand-in that the limits assign by
+macro type (:doc:`specification`, Floorplan). The drop at each macro's
+supply pins is below.
+
+.. list-table:: Static drop at the macros' supply pins in mV, least to worst
+   over both channels (run r18, ``make macro_ir``)
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Macros
+     - Count
+     - ``VDD`` drop
+     - ``VSS`` rise
+   * - coefficient table
+     - 2
+     - 3.88 to 4.19
+     - 3.43 to 4.03
+   * - pattern table
+     - 2
+     - 0.80 to 0.84
+     - 0.77 to 0.90
+   * - history bank
+     - 8
+     - 2.05 to 3.41
+     - 1.82 to 3.33
+   * - record FIFO macro
+     - 4
+     - 2.19 to 2.56
+     - 1.65 to 2.43
+
+In release 1.3 the same check gave 2.1 to 8.4 mV on ``VDD``, worst at the
+record FIFO macros (run r16).
 
 
 Clocks
@@ -509,9 +552,13 @@ Each functional clock has one pin and one tree. ``clk_smp`` enters at the west
 end of the midline and runs on a trunk to the root at the die centre, where
 its scan mux, the six root clock gates and the always-on branch sit. All
 ``clk_smp`` sinks lie behind that one pin. ``clk_acq`` enters at the east end
-of the midline and ``hclk`` on the north edge. In shift mode ``scan_mode``
-selects ``scan_clk`` at each of the three root muxes, and ``scan_clk`` then
-reaches all flops.
+of the midline and ``hclk`` on the north edge. Below the scheduled branches,
+each SRAM macro other than the two coefficient tables has an access gate at
+its clock pin (18 in all, both clocks of the record FIFO macros included),
+which passes an edge only in a cycle in which the macro reads or writes
+(:doc:`specification`, SRAM access gates). In shift mode ``scan_mode``
+selects ``scan_clk`` at each of the three root muxes and opens every gate,
+and ``scan_clk`` then reaches all flops and macros.
 
 The insertion below is the arrival of the active edge at each register clock
 pin, measured from the clock pin, as the SDC times it (late arrival with its
@@ -522,7 +569,7 @@ because the chip balances this block with the other acquisition blocks, and
 these figures are the ones to balance on.
 
 .. list-table:: Clock pins and insertion in ps, least / mean / latest
-   (run r13, ``make clock_check``)
+   (run r18, ``make clock_check``)
    :header-rows: 1
    :widths: 12 16 8 20 15 15 14
 
@@ -536,31 +583,31 @@ these figures are the ones to balance on.
    * - ``clk_smp``
      - west, M4, y 93.756
      - 1.0 ns
-     - 10,794 flops and 16 SRAM clock pins
-     - 229.2 / 246.9 / 263.3
-     - 176.2 / 190.5 / 204.0
-     - 148.1 / 160.9 / 174.0
+     - 10,792 flops and 16 SRAM clock pins
+     - 229.5 / 249.4 / 271.3
+     - 176.0 / 192.9 / 212.7
+     - 147.7 / 163.3 / 182.8
    * - ``clk_smp`` without the SDC's derates
      -
      -
      - the same
-     - mean 235.1, latest 250.8
-     - mean 181.4, latest 194.3
-     - mean 153.3, latest 165.7
+     - mean 237.5, latest 258.4
+     - mean 183.7, latest 202.6
+     - mean 155.5, latest 174.1
    * - ``clk_acq``
      - east, M4, y 93.852
      - 2.5 ns
-     - 362 flops and 4 SRAM read clock pins
-     - 178.3 / 186.1 / 196.6
-     - 137.0 / 144.1 / 153.2
-     - 115.0 / 122.3 / 130.6
+     - 364 flops and 4 SRAM read clock pins
+     - 188.4 / 195.1 / 200.2
+     - 143.7 / 149.3 / 154.2
+     - 120.1 / 125.1 / 130.1
    * - ``hclk``
      - north, M5, x 114.588
      - 5.0 ns
      - 149 flops
-     - 170.0 / 174.0 / 177.0
-     - 123.5 / 127.5 / 130.3
-     - 98.9 / 103.0 / 105.8
+     - 167.2 / 172.7 / 176.7
+     - 122.0 / 127.5 / 131.1
+     - 98.4 / 103.9 / 107.5
    * - ``scan_clk``
      - north, M5, x 111.708
      - 10 ns
@@ -569,11 +616,16 @@ these figures are the ones to balance on.
      - not measured
      - not measured
 
-The ``clk_acq`` figures cover its flops. Its SRAM read clock pins are
-scheduled and lie inside that range (see the schedule below). For ``scan_clk``
-only the mean arrival is known, from sign-off (see `Port budgets`_).
+The latest ``clk_smp`` flop is a record builder register
+(``u_ch0.u_record_builder.fifo_data[107]``) at every corner. Its earliest
+sink is a history bank's clock pin, at 225.5 ps at SS (``make macro_pins``),
+4.0 ps ahead of the earliest flop. The ``clk_acq`` figures cover its
+flops. Its four SRAM read clock pins stand behind their access gates and come
+up to 3.1 ps after its latest flop at SS (see the schedule below). For
+``scan_clk`` only the mean arrival is known, from sign-off (see `Port
+budgets`_).
 
-.. list-table:: Skew among unscheduled flops in ps, limit 80 (run r13,
+.. list-table:: Skew among unscheduled flops in ps, limit 80 (run r18,
    ``make clock_check``)
    :header-rows: 1
 
@@ -582,17 +634,17 @@ only the mean arrival is known, from sign-off (see `Port budgets`_).
      - TT
      - FF
    * - ``clk_smp``
-     - 34.1
-     - 27.9
-     - 25.9
+     - 41.8
+     - 36.6
+     - 35.0
    * - ``clk_acq``
-     - 18.3
-     - 16.2
-     - 15.6
+     - 11.9
+     - 10.6
+     - 10.0
    * - ``hclk``
-     - 7.0
-     - 6.8
-     - 7.0
+     - 9.5
+     - 9.1
+     - 9.1
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -600,15 +652,21 @@ Skew schedule
 ``flow/skew_schedule`` names the sinks that the clock tree stage moves off
 their leaf. An entry moves its sinks up their branch by the given number of
 levels above the leaf of their nearest registers. Every scheduled sink is an
-SRAM clock pin, and it hangs on a twin of the buffer that drives that net,
-beside it and on the same input, so that the net keeps the loads that the
-tree builder balanced. The LMS update and the descrambler hypotheses were planned
-with offsets but met timing without one. They stay listed at zero, and their
-registers count as unscheduled. An offset is the arrival at the sink against
-the mean of its clock's unscheduled flops at the same corner, negative when
-early. The limit is 100 ps.
+SRAM clock pin. A coefficient table hangs on a twin of the buffer that
+drives that net, beside it and on the same input, so that the net keeps the
+loads that the tree builder balanced. Every other macro has its access gate
+(``ICGx8DC_ASAP7_75t_SL``) at its clock pin, and the twin drives the gate.
+Where the gate's delay would make the macro late, the twin moves one level
+further up, but never onto a root net. In run r18 the 14 twins of the
+``clk_smp`` gates stand one level up, and the four of the ``clk_acq`` read
+gates on their scheduled net (the tree stage's log, ``7_cts.log``). The LMS
+update and the descrambler hypotheses were planned with offsets but met
+timing without one. They stay listed at zero, and their registers count as
+unscheduled. An offset is the arrival at the sink, behind its access gate
+where it has one, against the mean of its clock's unscheduled flops at the
+same corner, negative when early. The limit is 100 ps.
 
-.. list-table:: Scheduled offsets in ps (run r13, ``make clock_check``)
+.. list-table:: Scheduled offsets in ps (run r18, ``make clock_check``)
    :header-rows: 1
    :widths: 22 9 7 7 11 11 11 22
 
@@ -624,41 +682,41 @@ early. The limit is 100 ps.
      - ``clk_smp``
      - 2
      - 1
-     - -10.4 to -9.2
-     - -6.4 to -5.7
-     - -4.0 to -3.3
+     - -15.6 to -4.2
+     - -12.9 to -2.7
+     - -11.2 to -1.7
      - pattern table read into the 16 compares (risk path)
    * - ``u_ch*.u_coef_table.u_macro``
      - ``clk_smp``
      - 2
      - 1
-     - -11.5 to -11.1
-     - -7.8 to -6.1
-     - -5.9 to -3.4
+     - -13.9 to -11.7
+     - -9.5 to -7.0
+     - -7.1 to -4.4
      - coefficient read into the interpolator (risk path)
    * - ``u_ch*.u_history.*.u_macro``
      - ``clk_smp``
      - 8
      - 1
-     - -16.5 to -3.8
-     - -12.5 to -0.0
-     - -10.1 to +2.3
+     - -23.9 to -0.2
+     - -20.2 to +0.8
+     - -18.4 to +1.8
      - history bank inputs, for the macros' 50 ps input hold at FF
    * - ``u_ch*.u_record_fifo.*.u_macro``, write side
      - ``clk_smp``
      - 4
      - 1
-     - -1.9 to +7.9
-     - +0.5 to +10.5
-     - +2.3 to +12.3
+     - -15.3 to -2.2
+     - -12.1 to -1.2
+     - -9.9 to -0.2
      - record FIFO write side, for the 50 ps input hold at FF
    * - ``u_ch*.u_record_fifo.*.u_macro``, read side
      - ``clk_acq``
      - 4
      - 1
-     - -4.6 to +1.9
-     - +2.0 to +8.5
-     - +5.3 to +11.9
+     - +5.2 to +8.2
+     - +3.5 to +6.0
+     - +2.6 to +5.2
      - record FIFO read side, for the 50 ps input hold at FF
    * - ``u_ch*.u_ffe.weight*``
      - ``clk_smp``
@@ -699,7 +757,8 @@ below plus 400 ps after that edge reaches the block's ``clk_smp`` pin.
 Sign-off also holds the registers on port paths close to the mean. The last
 column gives the one farthest from it.
 
-.. list-table:: Mean clock arrival at the registers in ps (run r13, sign-off)
+.. list-table:: Mean clock arrival at the registers in ps (run r18, sign-off's
+   ``clocks`` check)
    :header-rows: 1
    :widths: 12 10 10 10 10 30 18
 
@@ -712,32 +771,38 @@ column gives the one farthest from it.
      - Sign-off limit
    * - ``clk_smp``
      - func
-     - 227.8
-     - 176.4
-     - 149.4
-     - 13.8 / 10.8 / 9.4 (272 port registers)
+     - 230.0
+     - 178.5
+     - 151.4
+     - 9.2 / 7.9 / 8.2 (272 port registers)
      - 50
    * - ``clk_acq``
      - func
-     - 172.0
-     - 133.6
-     - 113.4
-     - 10.0 / 8.6 / 7.9 (279)
+     - 180.7
+     - 138.6
+     - 116.3
+     - 6.0 / 5.0 / 4.5 (279)
      - 125
    * - ``hclk``
      - func
-     - 161.2
-     - 118.3
-     - 95.7
-     - 3.1 / 3.1 / 3.2 (98)
+     - 160.0
+     - 118.2
+     - 96.5
+     - 3.9 / 3.8 / 3.9 (99)
      - 250
    * - ``scan_clk``
      - shift
-     - 288.9
-     - 213.7
-     - 174.6
-     - 95.0 / 75.4 / 65.6 (676)
+     - 321.3
+     - 237.4
+     - 193.0
+     - 133.7 / 103.8 / 88.4 (677)
      - 500
+
+The means are sign-off's figures ``clock_arrival_CLOCK_MODE_CORNER_ns`` in
+its ``report.json``, and the farthest registers are its ``port_skew``
+items. The farthest ``scan_clk`` port register is a reset synchronizer of
+``hclk`` (``u_acq_reset_h_sync.stage[0]``) on the short
+``hclk`` branch.
 
 In both modes the inputs are driven by ``BUFx2_ASAP7_75t_R`` and the outputs
 carry 10 fF, the trigger outputs 20 fF. The Liberty views of the block are
@@ -920,9 +985,9 @@ the data inverts at each flop, and a chain of odd length gives its
 (``DLLx1_ASAP7_75t_L``), clocked by the launching branch, sits wherever a
 chain passes from one root branch of ``clk_smp`` to another. The reset
 synchronizers and the lockup latches are not scan cells. In shift mode
-``scan_clk`` drives all chains through the root muxes, the root clock gates
-are held open and the SRAM enables are held off, and shifting neither reads
-nor writes a macro.
+``scan_clk`` drives all chains through the root muxes, the root and access
+clock gates are held open and the SRAM enables are held off, and shifting
+neither reads nor writes a macro.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -950,14 +1015,12 @@ nor writes a macro.
      - none. The block has no capture constraints, and this state is not
        signed off.
 
-The chain figures below were traced in the database of run r13 after global
-routing, from each ``scan_in`` through buffers and lockup latches to its
-``scan_out``. They agree with the database and the report of the stitch stage
+The chain figures below are the report of run r18's stitch stage
 (``flow/scan_stitch.tcl``). The scan shift check shifted a pattern through
-every chain of run r13's final netlist (``make scan_shift``: 16 chains,
+every chain of run r18's final netlist (``make scan_shift``: 16 chains,
 11,257 flops).
 
-.. list-table:: Scan chains (run r13, ``8_grt.odb``)
+.. list-table:: Scan chains (run r18, ``reports/6_scan_chains.rpt``)
    :header-rows: 1
    :widths: 8 12 8 10 12 50
 
@@ -978,7 +1041,7 @@ every chain of run r13's final netlist (``make scan_shift``: 16 chains,
      - 769
      - 0
      - inverted
-     - ``u_ch0.u_history``, ``u_ch0.u_history``
+     - ``u_ch0.u_record_builder``, ``u_ch0.u_history``
    * - 2
      - ``clk_smp``
      - 769
@@ -996,25 +1059,25 @@ every chain of run r13's final netlist (``make scan_shift``: 16 chains,
      - 769
      - 0
      - inverted
-     - ``u_ch0.u_ffe``, ``u_ch0.u_descrambler``
+     - ``u_ch0.u_ffe``, ``u_ch0.u_ffe``
    * - 5
      - ``clk_smp``
      - 769
      - 0
      - inverted
-     - ``u_ch0.u_descrambler``, ``u_ch0.u_nco``
+     - ``u_ch0.u_ffe``, ``u_ch0.u_descrambler``
    * - 6
      - ``clk_smp``
      - 768
      - 1
      - true
-     - ``u_ch0.u_capture``, ``u_ch0.u_control``
+     - ``u_ch0.u_pcs_4b3b``, ``u_timestamp``
    * - 7
      - ``clk_smp``
      - 768
      - 1
      - true
-     - ``u_ch0.u_control``, ``u_ch1.u_ffe``
+     - ``u_timestamp``, ``u_ch1.u_ffe``
    * - 8
      - ``clk_smp``
      - 768
@@ -1026,13 +1089,13 @@ every chain of run r13's final netlist (``make scan_shift``: 16 chains,
      - 768
      - 0
      - true
-     - ``u_ch1.u_descrambler``, ``u_ch1.u_capture``
+     - ``u_ch1.u_descrambler``, ``u_ch1.u_nco``
    * - 10
      - ``clk_smp``
      - 768
      - 1
      - true
-     - ``u_ch1.u_capture``, ``u_ch1.u_history``
+     - ``u_ch1.u_nco``, ``u_ch1.u_history``
    * - 11
      - ``clk_smp``
      - 768
@@ -1044,13 +1107,13 @@ every chain of run r13's final netlist (``make scan_shift``: 16 chains,
      - 768
      - 0
      - true
-     - ``u_ch1.u_history``, ``u_ch1.u_history``
+     - ``u_ch1.u_record_builder``, ``u_ch1.u_frame_match``
    * - 13
      - ``clk_smp``
      - 768
      - 1
      - true
-     - ``u_ch1.u_history``, ``u_ch1.u_regs``
+     - ``u_ch1.u_frame_match``, ``u_ch1.u_regs``
    * - 14
      - ``hclk``
      - 139
@@ -1070,9 +1133,9 @@ every chain of run r13's final netlist (``make scan_shift``: 16 chains,
      -
      -
 
-Against run r7, the ``clk_smp`` chains are five or six flops longer and the
-``hclk`` chain six, which gives chains 6 and 7 an even length and a true
-``scan_out``, and 11 chains start or end in another unit.
+Every chain has the same length, lockup latches and ``scan_out`` polarity in
+run r18 as in release 1.3 (run r13). The new placement moved the first or
+last flop of 9 chains into another unit.
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The chip's test
 controller must allow for the inverted chains and for the longest chain, 769
@@ -1097,9 +1160,10 @@ is a sink of the tree as built, and its ``QN`` is open. The netlist and the
 LEF carry them like any other cell, and the specification's floorplan
 section derives their number and mix.
 
-ECO 1 (release 1.3) used two of them, ``spare_ch0_1_8`` (``AO22x1``) and
-``spare_ch1_1_9`` (``OA21x2``), whose inputs left the tie net and which are
-no longer ``dont_touch``. 194 spare cells remain.
+ECO 1 of release 1.3 used two of them. Release 1.4 carries that fix in its
+RTL, so in run r18's final database all 196 are unused again: every input of
+the 154 spare gates is on its cluster's tie net, and the gates and tie cells
+are ``dont_touch``.
 
 
 Orientation
@@ -1134,9 +1198,10 @@ signal pins stay on a 0.048 um grid in all orientations, but their offset from
 the placed outline changes as the table shows, and the block's origin is
 chosen so that they fall on the chip's tracks.
 
-.. list-table:: Orientations (run r13, outline and signal pins from
-   ``3_floorplan.odb``, M9 supply pins from ``8_grt.odb``). Positions in um
-   from the placed outline's west or south edge, k = 0 to 20, n whole
+.. list-table:: Orientations (run r18, outline and signal pins from
+   ``3_floorplan.odb``, M9 supply pins from ``8_grt.odb``, the same as in
+   release 1.3). Positions in um from the placed outline's west or south
+   edge, k = 0 to 20, n whole
    :header-rows: 1
    :widths: 14 16 14 10 22 24
 
@@ -1177,7 +1242,7 @@ chosen so that they fall on the chip's tracks.
      -
      -
 
-Every position is the same as in run r7.
+Every position is the same as in runs r7 and r13.
 
 
 Estimates from typical-only SRAM views
@@ -1187,10 +1252,10 @@ The three SRAM macros have only a typical Liberty view, which all corners read
 with 10% derates in place of 5%. Any figure that passes through a macro's
 timing or power is therefore an estimate until views at SS and FF replace it.
 The worst functional setup path at SS runs between two registers of the record
-builder (run r13) and passes through no macro, and the idle power check
-counts standard cells only.
+builder (run r18, +41.2 ps) and passes through no macro, and the idle power
+check counts standard cells only.
 
-.. list-table:: Figures that rest on the SRAM views (run r13 unless named)
+.. list-table:: Figures that rest on the SRAM views (run r18)
    :header-rows: 1
    :widths: 30 36 34
 
@@ -1198,27 +1263,127 @@ counts standard cells only.
      - Value
      - Source
    * - functional hold at FF at the macro pins
-     - +10.1 ps at a write data pin of ``u_ch0.u_record_fifo.u_low.u_macro``
-       from ``u_ch0.u_record_builder.fifo_data[52]``, against +9.8 ps for
-       the whole block, among the paths that sign-off lists
-     - sign-off
+     - +9.3 ps at a write data pin of ``u_ch0.u_pattern_table.u_macro``
+       (``wd_in[208]``) from ``u_ch0.u_regs.pattern_wdata[208]``, which is
+       also the worst functional hold at FF of the whole block. Every other
+       macro has at least +9.9 ps.
+     - sign-off, and ``make macro_pins`` for each macro
    * - ``clk_acq`` hold at FF at the macro pins
-     - +10.2 ps at a read address pin of
-       ``u_ch1.u_record_fifo.u_high.u_macro`` from
-       ``u_ch1.u_record_fifo.read_pointer[4]``
-     - sign-off
+     - +12.0 ps at a read address pin of
+       ``u_ch0.u_record_fifo.u_low.u_macro`` (``raddr_in[2]``) from
+       ``u_ch0.u_record_fifo.read_pointer[2]``
+     - the final database timed as ``make macro_pins`` times it, on the read
+       pins alone, not sign-off
    * - setup of the coefficient read into the interpolator at SS
-     - +69.7 ps at ``u_ch0.u_interp.row_sum[12]`` (run r7)
-     - the flow's timing of the final database, not sign-off
+     - +59.3 ps at ``u_ch1.u_interp.row_sum[18]``
+     - the same timing, not sign-off
+   * - worst setup at SS at the macro pins
+     - +351.7 ps at ``ce_in`` of ``u_ch1.u_pattern_table.u_macro``
+     - ``make macro_pins``
    * - scheduled offsets of the SRAM clock pins
      - `Skew schedule`_
      - ``make clock_check``
    * - power on the workload at TT
-     - 123.2 mW, of which 88.6 mW in the macros
-     - sign-off
+     - 81.5 mW, of which 46.8 mW in the macros. Of that, 39.0 mW is the
+       stand-in for IR analysis, 5.4 mW the two coefficient tables' clock
+       pins and 0.18 mW the 18 gated clock pins.
+     - sign-off, split by ``make power_breakdown``
    * - static IR drop
-     - ``VDD`` 1.20%, ``VSS`` 1.14%, with 4.3 to 5.9 mW in each macro
-     - sign-off
+     - ``VDD`` 0.60%, ``VSS`` 0.58%, with 1.6 to 5.9 mW in each macro
+     - sign-off, and ``make macro_ir`` for each macro
+
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 is a new layout, built from the sources by run r18, so every
+view is new: the GDS, the abstract LEF, the netlist and its SPEF, the four
+Liberty views and SDCs, and the skew schedule. The ports, the signal pins
+and their bit order, the outline, the orientations and the supply pins are
+release 1.3's, as the tables above show, and the power grid is built by the
+same scripts. The scan chains keep their number, lengths and ``scan_out``
+polarity. The RTL carries the fix of ECO 1 (design review RF1) in its own
+logic, so the spare cells are all unused again (`Spare cells`_).
+
+- **Access gates.** Each SRAM macro other than the coefficient tables has a
+  clock gate at its clock pin, enabled by the macro's own access enable, so
+  that the pin sees an edge only in a cycle in which the macro reads or
+  writes (18 gates, :doc:`specification`, SRAM access gates). The root
+  gates and their idle behaviour are unchanged, and ``scan_mode`` opens the
+  access gates in shift mode. A gated macro's clock now arrives through its
+  gate. Against the mean of the unscheduled flops, the 14 gated ``clk_smp``
+  pins come -23.9 to -0.2 ps at SS and -18.4 to +1.8 ps at FF (release 1.3:
+  -16.5 to +7.9 and -10.1 to +12.3 ps), and the four ``clk_acq`` read
+  clocks +5.2 to +8.2 ps at SS and +2.6 to +5.2 ps at FF (release 1.3: -4.6
+  to +1.9 and +5.3 to +11.9 ps). `Skew schedule`_ gives each kind.
+- **Power.** On the workload at TT the block draws 81.5 mW (sign-off),
+  against 123.2 mW in release 1.3. The macros take 46.8 mW of it against
+  88.6 mW, because a gated clock pin no longer toggles while its macro is
+  idle. The figures rest on the typical-only SRAM views
+  (`Estimates from typical-only SRAM views`_).
+- **IR drop.** The worst static drop falls from 1.20% to 0.60% (``VDD``)
+  and from 1.14% to 0.58% (``VSS``), and it now lies at the coefficient
+  tables instead of the record FIFO macros. The chip grid has 13.31 mV left
+  on ``VDD`` at the pins against 9.11 mV (`Power`_).
+- **Record end status.** A record whose frame still had words to send when
+  history overwrote them now ends with status 1, as the specification's
+  Records section states. Release 1.3 filled the rest of such a frame with
+  zero words, as release 1.4 does, but ended the record with status 0 when
+  the frame was its last. On ``rec_data`` this is the status field (bits
+  [95:88]) of the end word, 0x01 where release 1.3 gave 0x00.
+- **Interface.** The interface now states more exactly how the design
+  behaves, in points that release 1.4 does not change: an ERROR given at
+  once has two wait states (one cycle with ``hreadyout`` low and OKAY, then
+  the two-cycle ERROR response), the words that close a record cut by a
+  ``clk_smp`` reset come every second ``clk_acq`` cycle, the staging
+  registers of both tables are not reset, the frame and FCS error counts
+  include aborted frames, and at 100BASE-T1 the stamp tolerance holds for
+  frames that start 1,500 symbols or more after ``LOCKED`` rises.
+
+The hand-off views of release 1.3 are not kept on the build machine, so the
+table below compares release 1.4 with the figures that these notes and the
+run records give for release 1.3. Those are run r13's, since ECO 1 moved no
+clock arrival by more than 0.05 ps (run r16).
+
+.. list-table:: Port timing against release 1.3: mean clock arrival at the
+   registers in ps, SS / TT / FF (sign-off), and the worst hold at FF at a
+   macro input
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Clock
+     - Mode
+     - Release 1.3 (run r13)
+     - Release 1.4 (run r18)
+   * - ``clk_smp``
+     - func
+     - 227.8 / 176.4 / 149.4, farthest port register 13.8 / 10.8 / 9.4
+     - 230.0 / 178.5 / 151.4, farthest port register 9.2 / 7.9 / 8.2
+   * - ``clk_acq``
+     - func
+     - 172.0 / 133.6 / 113.4, farthest 10.0 / 8.6 / 7.9
+     - 180.7 / 138.6 / 116.3, farthest 6.0 / 5.0 / 4.5
+   * - ``hclk``
+     - func
+     - 161.2 / 118.3 / 95.7, farthest 3.1 / 3.1 / 3.2
+     - 160.0 / 118.2 / 96.5, farthest 3.9 / 3.8 / 3.9
+   * - ``scan_clk``
+     - shift
+     - 288.9 / 213.7 / 174.6, farthest 95.0 / 75.4 / 65.6
+     - 321.3 / 237.4 / 193.0, farthest 133.7 / 103.8 / 88.4
+   * - hold at a macro input
+     - func, FF
+     - +10.1, a write data pin of ``u_ch0.u_record_fifo.u_low.u_macro``
+     - +9.3, a write data pin of ``u_ch0.u_pattern_table.u_macro``
+
+The functional means moved by at most 8.7 ps (``clk_acq`` at SS, which is
+later), so an input or output budget of release 1.3 holds at the chip level
+within that. The ``scan_clk`` mean is 32.4 ps later at SS, and its farthest
+port register sits 133.7 ps from the mean, within the sign-off limit of
+500 ps. The shift budgets are 5 ns, but a chip that timed its scan ports
+against release 1.3's mean must take the new one. The worst functional hold
+at FF of the whole block is now the macro input above. Every port budget and
+load in the SDCs is unchanged.
 
 
 Changes from release 1.2
@@ -1261,8 +1426,8 @@ supply pins are untouched, and the abstract LEF is byte-equal to release
        ``scan_clk`` (``shift``) is now another register whose arrival lies
        within 0.2 ps of the old one's, so every port budget is the same
 
-The port timing of release 1.2 (`Port budgets`_) therefore stands
-unchanged, and a chip that integrated release 1.2 needs only the new GDS,
+The port timing of release 1.2 (run r13) therefore stood unchanged in
+release 1.3, and a chip that integrated release 1.2 needed only the new GDS,
 netlist and SPEF for its own sign-off.
 The clock arrivals at the 11,327 register and macro clock pins moved by at
 most 0.05 ps at SS and FF, and every worst path of the sign-off command is
@@ -1369,9 +1534,9 @@ SDCs is unchanged.
 Open items
 ----------
 
-These items stay open for release 1.3.
+These items stay open for release 1.4.
 
-.. list-table:: Open items for release 1.3
+.. list-table:: Open items for release 1.4
    :header-rows: 1
    :widths: 18 36 46
 
@@ -1379,14 +1544,17 @@ These items stay open for release 1.3.
      - Figure
      - Cause
    * - nominal ``clk_smp`` tree
-     - 246.9 ps at SS against the plan's 250 ps (run r13)
+     - 249.4 ps at SS against the plan's 250 ps (run r18, ``make
+       clock_check``)
      - The tree was shortened to meet the plan (SLVT root cells, one root
        buffer). A change to the tree leaves little room.
    * - surviving mutants
-     - 25, 29, 91, 92 and 103 survive, 28 of 30 and 17 of 20 caught
-       (``make function`` on the release's RTL and testbench)
-     - 25, 29 and 103 break rules that the specification states, and each
+     - 26, 29, 91, 102 and 110 survive, 28 of 30 and 17 of 20 caught
+       (sign-off's ``mutants`` check in run r18)
+     - 26, 29 and 102 break rules that the specification states, and each
        rule is an assertion in the RTL that fails the bench with the mutant
        made by hand. The mutants check reads the RTL without assertions, so
-       they stay survivors there. 91 and 92 change no output that any input
-       can reach (``tb/README.rst``, Surviving mutants).
+       they stay survivors there. 91 changes no output that any input can
+       reach. 110 lets the pattern table's enable through in shift mode, and
+       no run asks for a pattern read while ``scan_mode`` is 1
+       (``tb/README.rst``, Surviving mutants).
