@@ -10,64 +10,91 @@ on `clk_acq`. Configuration is AHB-Lite on `hclk`. The block is one flat hard
 macro in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) with 16 SRAM macros.
 `doc/integration.rst` is written for the engineer who places the two copies.
 
-![Routed layout of release 1.3 (run r16), cells shaded by unit](doc/layout.png)
+![Routed layout of release 1.4 (run r18), cells shaded by unit](doc/layout.png)
 
-The picture is the final database of run r16, release 1.3 (`make
-eco1_picture`), each cell shaded by its unit as the legend shows. Channel 0
-has the south half and channel 1 the north half, each with its eight macros
-along its outer edge. The data flows from the ADC pins at the west end of
-the midline through the capture, interpolator and equalizer in the west half
-to the decoders and frame match in the middle and the history and record
-FIFOs at the east end, where the trigger pins are. Synthesis is flat, so a
-gate takes the unit of the registers that it drives
+The picture is the final database of run r18, release 1.4 (`make picture`),
+each cell shaded by its unit as the legend shows. Channel 0 has the south
+half and channel 1 the north half, each with its eight macros along its
+outer edge. The data flows from the ADC pins at the west end of the midline
+through the capture, interpolator and equalizer in the west half to the
+decoders and frame match in the middle and the history and record FIFOs at
+the east end, where the trigger pins are. Synthesis is flat, so a gate takes
+the unit of the registers that it drives
 (`scripts/layout_picture/unit_cells.tcl`). `doc/layout_spares.png` marks
-the 14 spare-cell clusters, and `doc/layout_eco1.png` shows the two sites of
-ECO 1 with the reconnected spare cell and the changed wires.
+the 14 spare-cell clusters.
 
 ## Release
 
-Release 1.4 adds access clock gates at 14 of the 16 SRAM macros (18 gates,
-specification, SRAM access gates and Power) and folds ECO 1's fix into the
-sources. Run r17 (`make signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7` in a
-clean clone of commit 93b19c0 with an empty build folder, 2 h 57 min to
-the GDS) gave `SIGNOFF PASS edenton_trg: 28 passed`, with power on the
-workload at TT of 81.62 mW against the goal of 90 (release 1.3: 123.2 mW;
-macros 46.82 mW against 88.60), and every own check passed: clock check
-(insertion 270.0 ps at SS, nominal tree 249.9 ps, skew 36.1 / 7.9 / 6.4
-ps, worst offset -20.5 ps), hold buffers 2.16%, SLVT 6.47%, idle 6.86% of
-full load, scan 16 chains, loop 12 cycles, four-state reset 0 unknown.
-Setup func +26.6 ps SS (1.3: +37.2), hold func +7.3 ps FF (1.3: +9.8),
-IR drop 0.60% (1.3: 1.20%). `runs/signoff.csv` is r17's. **Not yet
-released:** `signoff run --release` at commit 1a9ea82 was started but had
-not finished when work stopped, `make handoff RUN=r17` and the 1.4 change
-note of the integration notes were not done, and `doc/layout.png` is still
-release 1.3's. Release 1.3 is rebuilt by `make signoff` at its release
-commit, 8c861f6. The target table below is release 1.3's.
+Release 1.4 adds access clock gates at 14 of the
+16 SRAM macros (18 gates, specification, SRAM access gates and Power), ends
+a record with status 1 whenever a word that it still has to send is lost
+(specification, Records), and carries ECO 1's fix of release 1.3 in the
+sources. Run r18 (`make gds NUM_CORES=10` in a clean clone of commit
+12cfe86 with an empty build folder, 2 h 44 min 35 s to the GDS, then `make
+signoff RECORD=1 NUM_CORES=10 SIGNOFF_CORES=10` in the same clone at commit
+598c520) gave `SIGNOFF PASS edenton_trg: 28 passed`, and every own check
+passed. **The block is signed off** at the targets below. The release run
+(`signoff run signoff/edenton_trg.toml --release`) and `make handoff
+RUN=r18` on r18's build have not yet been run at a release commit. The figures come from run r18, whose flow stages were built from
+commit 12cfe86; the later commits up to the release change only the
+testbench, the model's cases, the documents and the run records, which no
+flow stage reads (`runs/r18_release_1_4.rst`).
 
-Release 1.3 is commit 8c861f6. It is release 1.2's layout with ECO 1, a
-metal-only fix for design review RF1 (below). At that commit `signoff run
-signoff/edenton_trg_eco1.toml --release -j 10` on the build of run r16 gave
-`SIGNOFF PASS edenton_trg_eco1: 30 passed` (not applicable: antenna,
-rebuilt, levels and faults), with the lock check passing, the record check
-passing against r16's figures (18 of 18) and the mutants check at 28 of 30
-and 17 of 20 (survivors 25, 29, 91, 92 and 103). Run r16
-(`make eco1_signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7` in a clean clone
-of commit 0895124, on the build of run r15) ended in `SIGNOFF PASS
-edenton_trg_eco1: 29 passed`, and every own check passed on the ECO's
-database, netlist and patched RTL. Run r15 rebuilt release 1.2 (`make
-signoff RECORD=1 NUM_CORES=7 SIGNOFF_CORES=7` in a clean clone of commit
-7c41220 with an empty build folder) to `SIGNOFF PASS edenton_trg: 28
-passed`, with every own check passing, and to databases byte-equal to
-release 1.2's run r13. **The block is signed off** at the targets below,
-in both configurations. The later commits change only the documents, the
-run records and the hand-off manifest. Releases are named by commit, and
-the repository carries no tags. Release 1.2 was commit 9d44033, release
-1.1 commit 88536fc and release 1.0 commit 18e8f45.
+Releases are named by commit, and the repository carries no tags. Release
+1.3 was commit 8c861f6, release 1.2 commit 9d44033, release 1.1 commit
+88536fc and release 1.0 commit 18e8f45. ECO 1's scripts and patch stay in
+`eco/`. They run at commit 8c861f6, with that commit's Makefile and
+sign-off configuration, on a build of release 1.2, and no target or CI
+branch of the current Makefile uses them.
 
+### Changes from release 1.3
 
-### Changes from release 1.2
+Release 1.4 is a new layout from the sources. The ports, their pins and
+sides, the outline, the floorplan and the power grid follow the same
+scripts as before, so a chip that placed release 1.3 places 1.4 in the same
+way (`doc/integration.rst`, Changes from release 1.3).
 
-Release 1.3 fixes design review RF1 as a functional ECO on release 1.2's
+- **SRAM access gates.** The kit's macro views charge a clock pin on every
+  edge whatever the enable holds, and at full load every macro was clocked
+  in every cycle while only the coefficient tables were enabled in each. A
+  gate inside each wrapper now passes an edge only when the macro reads or
+  writes (the pattern tables, the history banks and both sides of the
+  record FIFO macros). Each gate stands at its macro's clock pin and is
+  driven by a copy of the branch buffer that drove the macro, so the
+  branch nets keep the loads that the tree builder balanced
+  (`flow/cts.tcl`, run record c2). Power on the workload at TT fell from
+  123.2 to 81.51 mW, against the goal of at most 90 mW, with the macros
+  at 46.83 mW of it. Assertions in the wrappers check that a gated edge
+  comes only with the enable and that no enabled cycle goes without one.
+- **Record end status.** The builder decided the end status from whether
+  every frame had been started before it looked for a loss, so a record
+  whose last frame lost words in history while `rec_ready` was low was
+  zero-filled and still closed as complete. The word watch now counts only
+  words that the record still has to read, and a loss is decided before
+  completeness, so a record whose words were all read before a stall still
+  ends complete. The `lengths` run plays both cases on the two channels
+  (`tb/README.rst`, History overwrite). On the builder before the fix it
+  fails with end status 0 where 1 is due.
+- **ECO 1 in the sources.** `rtl/`, the testbench and the receiver model
+  carry the bounded precursor tap, so `make signoff` builds the block in
+  one run again, with one sign-off configuration.
+- **Power reports.** `make power_breakdown` splits a sign-off run's power
+  by macro and pin class, standard-cell group and unit, `make macro_ir`
+  gives the IR drop at each macro's supply pins, and `make macro_pins` the
+  clock arrival and worst input slack at each macro (run record b1).
+- **Documents.** The interface now gives the two wait states of an
+  immediate ERROR, the pace of the words that close a record cut by a
+  `clk_smp` reset, the tap order in a coefficient entry, the staging
+  registers' behaviour through a reset, and the settling time of the stamps
+  after `LOCKED` at 100BASE-T1 (`python3 model/lock_settling.py`). The
+  specification gives the scrambler recurrences, how aborted frames are
+  counted and recorded, the record numbers after a `clk_acq` reset, the
+  lock window's unit, the pair after a bad delimiter and the restart of a
+  hung timing acquisition.
+
+### Changes in release 1.3, from release 1.2
+
+Release 1.3 (commit 8c861f6) fixes design review RF1 as a functional ECO on release 1.2's
 routed database, so that chip integration takes new views with nothing
 moved. Ports, pins, their order, the outline, the power grid, the supply
 pins, the placement and the clock tree are release 1.2's.
@@ -213,104 +240,104 @@ outline, and these changes:
 
 ## Targets and results
 
-Run r16 gives the figures below, on the ECO's final database
-(`runs/r16_eco1_release_1_3.rst`); `runs/signoff.csv` holds its record
-beside run r15's for release 1.2. Every figure equals release 1.2's (run
-r13) within 0.3 ps or the last digit shown.
+Run r18 gives the figures below, on the final database of release 1.4
+(`runs/r18_release_1_4.rst`); `runs/signoff.csv` holds its record beside
+release 1.3's ECO configuration (run r16).
 
-| Target | Limit | Measured (run r16) | Source |
+| Target | Limit | Measured (run r18) | Source |
 |---|---|---|---|
-| Setup at SS, 5% OCV, both modes | slack >= 0 | func +37.2 ps at SS (+243.8 TT, +293.4 FF); shift +4115.0 ps; TNS 0 | sign-off |
-| Hold at SS and FF, both modes | slack >= 0 | func +25.4 SS, +16.4 TT, +9.8 FF; shift +6.9 SS, +11.1 TT, +10.0 FF (ps, removal included); TNS 0 | sign-off |
-| Timing-recovery loop latency at 750 MBd | at most 14 cycles | 12 cycles on the patched RTL and on the final netlist | `make loop_latency loop_latency_netlist` |
+| Setup at SS, 5% OCV, both modes | slack >= 0 | func +41.2 ps at SS (+249.5 TT, +302.8 FF); shift +4049.0 ps; TNS 0 | sign-off |
+| Hold at SS and FF, both modes | slack >= 0 | func +30.9 SS, +17.4 TT, +9.3 FF; shift +11.6 SS, +14.8 TT, +7.8 FF (ps, removal and output checks included); TNS 0 | sign-off |
+| Timing-recovery loop latency at 750 MBd | at most 14 cycles | 12 cycles on the RTL and on the final netlist | `make loop_latency loop_latency_netlist` |
 | Symbol rate, workload at 750 MBd + 100 ppm | at least 750 MBd | 750.09 MBd | sign-off (bench) |
 | Stamp accuracy at 1000BASE-T1, also with `PRE_ADAPT` set and 3 LSB of detector bias | within 128 units of 1/256 sample | 102.5 units at worst with the block's edge as far as it can be, 90.5 in the long-run channel's own block (release 1.2: 229.4) | `make model_long_run`, specification (Adaptation) |
-| `clk_smp` insertion at every flop | at most 350 ps | 263.3 ps SS, 204.0 ps TT, 174.0 ps FF, with the SDC's derates | `make clock_check` |
-| Nominal `clk_smp` tree (plan, design review DR8) | at most 250 ps at SS | 246.9 ps mean at the unscheduled flops with the SDC's derates | `make clock_check` |
-| Skew among unscheduled flops | at most 80 ps | `clk_smp` 34.1 / 27.9 / 25.9 ps, `clk_acq` 18.3 / 16.2 / 15.6 ps, `hclk` 7.0 / 6.8 / 7.0 ps (SS / TT / FF) | `make clock_check` |
-| Scheduled offsets | within 100 ps of nominal | -16.5 to +7.9 ps at SS, at most +12.3 ps at FF (`flow/skew_schedule`) | `make clock_check` |
-| Hold buffers | at most 10% of std-cell area | 2.40% (3,598 cells, 262.3 um²) | `make hold_area` |
-| Idle std-cell power | at most 15% of full load | 6.94% (2.402 of 34.633 mW) | `make idle_power` |
-| SLVT share | at most 32% of cells | 5.80% (4,510 of 77,724 cells) | `make vt_mix` |
-| Outline | rectangle 1.2:1 at 52% starting utilization, die at most 42,256 um² | die 225.180 x 187.650 um (42,255.0 um²), core 222.588 x 185.490 um (41,287.8 um²), unchanged from 1.0 | sign-off (goal `die_area_um2`, frozen `outline`) |
+| `clk_smp` insertion at every flop | at most 350 ps | 271.3 ps SS, 212.7 ps TT, 182.8 ps FF, with the SDC's derates | `make clock_check` |
+| Nominal `clk_smp` tree (plan, design review DR8) | at most 250 ps at SS | 249.4 ps mean at the unscheduled flops with the SDC's derates | `make clock_check` |
+| Skew among unscheduled flops | at most 80 ps | `clk_smp` 41.8 / 36.6 / 35.0 ps, `clk_acq` 11.9 / 10.6 / 10.0 ps, `hclk` 9.5 / 9.1 / 9.1 ps (SS / TT / FF) | `make clock_check` |
+| Scheduled offsets | within 100 ps of nominal | -23.9 to +8.2 ps at SS, -18.4 to +5.2 ps at FF (`flow/skew_schedule`) | `make clock_check` |
+| Hold buffers | at most 10% of std-cell area | 2.05% (3,065 cells, 223.4 um²) | `make hold_area` |
+| Idle std-cell power | at most 15% of full load | 6.87% (2.385 of 34.686 mW) | `make idle_power` |
+| Power on the workload at TT (goal of release 1.4) | at most 90 mW | 81.51 mW, of which 46.83 mW in the macros (release 1.3: 123.2 and 88.6) | sign-off (power, goal `power_mw`), `make power_breakdown` |
+| SLVT share | at most 32% of cells | 5.71% (4,416 of 77,315 cells) | `make vt_mix` |
+| Outline | rectangle 1.2:1 at 52% starting utilization, die at most 42,256 um² | die 225.180 x 187.650 um (42,255.0 um²), core 222.588 x 185.490 um (41,287.8 um²), unchanged from 1.0 | sign-off (goal `die_area_um2`) |
 | Signal layers | M1 to M7, M8 and M9 for power | no net above M7, supply pins on M9 | sign-off (routing) |
-| Static IR drop | at most 2.5% per rail | VDD 1.20% (8.39 mV), VSS 1.14% (7.98 mV) | sign-off |
-| Slew, capacitance, fanout | the kit's limits (slew 320 ps) | worst slew 299.8 ps at SS, 296.4 ps at FF | sign-off |
+| Static IR drop | at most 2.5% per rail | VDD 0.60% (4.19 mV), VSS 0.58% (4.03 mV) | sign-off |
+| Slew, capacitance, fanout | the kit's limits (slew 320 ps) | worst slew 301.7 ps at SS, 264.5 ps at FF | sign-off |
 | DRC, LVS | clean | DRC passes (no marker beyond the stock blocks' rule classes), LVS passes, 0 router violations | sign-off |
 | Scan | 16 chains | 16 chains, 11,257 flops, shifted through in simulation | `make scan_shift` |
-| Size | about 50,000 placed instances in the mission; about 78,000 in the corrected plan (specification, Size) | 77,724 placed cells, 72,994 after synthesis of the patched RTL | sign-off |
-| ECO 1 (own goals) | no cell added, removed, moved or resized; at most 8 nets rerouted | 0, 0, 0, 0; 8 nets | sign-off (frozen, goals) |
+| Size | about 50,000 placed instances in the mission; about 78,000 in the corrected plan (specification, Size) | 77,315 placed cells, 73,158 after synthesis | sign-off |
 
 The power, IR drop and every timing figure through an SRAM rest on the
 macros' typical-only views, so they are estimates (`doc/integration.rst`).
-Power on the workload at TT is 123.2 mW.
+The testbench checks the records' end status against the specification in
+the `lengths` run, and the bench, coverage (98.0% of lines, 96.7% of
+branches) and mutants (28 of 30, 17 of 20) pass in r18's sign-off.
 
 ## What is closed and what is open
 
 Closed: the specification, the interface and the design review (RF3
-closed in 1.1, RF1 in 1.3, and the findings ER1 to ER5 of the reviewed ECO
-plan covered); the reference model and the generated link cases; the full
-RTL with every unit and all 16 macros; the testbench with twelve runs, with
-coverage at 97.8% of lines and 96.4% of branches; the constraints for `func`
-and `shift`; the flow from synthesis to the GDS, repeatable at a fixed
-thread count through every stage and database (runs r13 and r15); sign-off
-in both modes at SS, TT and FF from a full rebuild (runs r13 and r15) and
-of the ECO on it (run r16); every own check, each seen to fail on its bad
-input; the clock skew target, met at its cause; the spare cells; a
-metal-only ECO flow that routes only the changed nets; the hand-off views
-and the integration notes.
+closed in 1.1, RF1 in 1.3, the findings ER1 to ER5 of the reviewed ECO plan
+and PR1 to PR3 of the reviewed power plan covered); the reference model and
+the generated link cases; the full RTL with every unit and all 16 macros;
+the testbench with twelve runs; the constraints for `func` and `shift`; the
+flow from synthesis to the GDS, repeatable at a fixed thread count (runs
+r13 and r15); sign-off in both modes at SS, TT and FF from a full rebuild
+(run r18); every own check, each seen to fail on its bad input; the clock
+skew target, met at its cause; the power goal of release 1.4, met by access
+gates at the macros; the records' end status as the specification states
+it; the spare cells; the hand-off views and the integration notes.
 
-Open for release 1.3:
+Open for release 1.4:
 
-- Mutants 25, 29, 91, 92 and 103 survive the mutants check, in both
-  configurations. 25, 29 and 103 are caught by assertions in the RTL, which
-  the check leaves out; 91 and 92 change no reachable output
-  (`tb/README.rst`).
+- Mutants 26, 29, 91, 102 and 110 survive the mutants check. 26, 29 and 102
+  are caught by assertions in the RTL, which the check leaves out; 91
+  changes no reachable output; 110 needs a shift interval in which frame
+  match asks for a pattern read, which no run has yet (`tb/README.rst`).
+- The bench takes about 35 s of Verilator time on a quiet machine and up to
+  51 s on a loaded one (r18's sign-off), against the plan's 40 s.
+- The nominal `clk_smp` tree is 249.4 ps at SS against the plan's 250 ps,
+  so the tree has almost no room left for a change.
 - The block of 64 leaves one test channel (the 750 MBd bench cases) only 2
   steps of trim above its settled tap, and only a constant detector bias of
-  up to 3 LSB, on one channel, was run long (specification, Adaptation). The
-  `lock_adapt` run checks the bound on negative written values only, on a
-  constant input, and reads the tap about every 35 cycles.
-- The nominal `clk_smp` tree is 246.9 ps at SS against the plan's 250 ps.
+  up to 3 LSB, on one channel, was run long (specification, Adaptation).
+- The held-record cases lose words only in a record's last frame, through
+  history. The bench has no case in which an earlier or a middle frame of a
+  record is lost in history (`tb/README.rst`).
+- After settling, the receiver model's worst single-symbol stamp error at
+  100BASE-T1 is about 250 units (`python3 model/lock_settling.py`), where
+  the specification's figure of 103 units comes from the cases' frame
+  stamps; both are within the tolerance of 512.
+- In shift mode the mean `scan_clk` arrival at the registers is 32.4 ps
+  later at SS than in release 1.3 (321.3 against 288.9 ps), within the
+  port skew limit, and its cause was not found, since release 1.3's
+  database is no longer on the build machine (`doc/integration.rst`,
+  Changes from release 1.3).
 - The low-density areas of the logic band stay (specification, Floorplan).
-- The flow's ECO rounds still take 1 h 43 min for 166 hold buffers, since
-  each round's detailed route passes over the whole block. ECO 1 routes
-  only its nets and took 6 minutes; the flow's hold rounds do not use that
-  method yet.
+- The flow's three ECO rounds take about 1 h 35 min for about 235 hold
+  buffers, since each round's detailed route passes over the whole block.
 - The tree builder's own clustering makes some leaves about 55 um wide, and
   the latest flops of both clocks sit on such leaves. It is left alone while
-  the skew has 46 ps of room.
-- One `make signoff` from a clean checkout that builds release 1.2 and then
-  ECO 1 was not run as a single run: r15 ran the release 1.2 part before
-  the ECO's stages existed, and r16 ran `make eco1_signoff` on r15's build.
-  `make signoff` now runs both parts in that order.
-- `eco/rf1_final.tcl` repeats the view writing of `flow/final.tcl`, whose
-  flow stage stays frozen with release 1.2.
+  the skew has 38 ps of room.
 
 The block is one flat level, so there is no timing across a hierarchy to
 add: sign-off's own timing of the flat layout is the flat timing.
 
-RTL freeze stands at commit 2a30126, the last change to `rtl/` (release
-1.1). Release 1.3 changes the RTL only through `eco/rf1.patch`. The outline
-is unchanged: a die of 225.180 x 187.650 um (42,255.0 um²) around a core of
-222.588 x 185.490 um (41,287.8 um²).
+The RTL changed in release 1.4 for the access gates and the record builder
+(commit 12cfe86 is the last change to `rtl/`). The outline is unchanged: a
+die of 225.180 x 187.650 um (42,255.0 um²) around a core of 222.588 x
+185.490 um (41,287.8 um²).
 
 ## Hand-off
 
-`make eco1_handoff RUN=r16` writes `build/eco1_handoff/` from the ECO's
-final database, as `make handoff RUN=r13` did for release 1.2 from the
-flow's. It holds the GDS, the abstract LEF, the scan-inserted netlist and
+`make handoff RUN=r18` writes `build/handoff/` from the final database of
+run r18. It holds the GDS, the abstract LEF, the scan-inserted netlist and
 its SPEF, a Liberty timing view and a stand-alone SDC for each mode
 (`func`, `shift`) at SS and FF, the skew schedule, the integration notes and
 a `MANIFEST` with each file's size, SHA-256, run and commit.
-`runs/r16_handoff_MANIFEST` is the manifest of the release hand-off, written
-from run r16's build at commit 8c861f6, which carries the 1.3 integration
-notes (GDS 102,020,094 bytes, netlist 9,645,109, SPEF 118,478,166; the
-abstract LEF is release 1.2's, byte for byte). `make handoff RUN=r13` on a
-build of release 1.2 still writes 1.2's views (`runs/r13_handoff_MANIFEST`,
-and `runs/r15_handoff_MANIFEST` from the rebuild).
-`doc/integration.rst` (Changes from release 1.2) says which
-views changed and how the port timing moved.
+`doc/integration.rst` (Changes from release 1.3) says which views changed
+and how the port timing moved. The manifests of earlier releases are
+`runs/r16_handoff_MANIFEST` (1.3), `runs/r13_handoff_MANIFEST` and
+`runs/r15_handoff_MANIFEST` (1.2).
 
 ## Building and testing
 
@@ -332,19 +359,19 @@ The flow is the longest branch, mostly synthesis and placement, so the
 others run at a lower priority. ORFS is always called with one job, because
 under a parallel make it would run the synthesis twice. `.ci/run` makes a
 fresh build folder under `TMPDIR` for every run, refuses a checkout that
-already has `build/`, and checks for every tool that `make ci` uses. At commit
-0926f79 it passed in about 17 minutes, with an empty HOME, beside the
-release run and the own checks of run r11, and with the ECO's branch at
-commit 36d4bb3 in 14 minutes beside run r15's ECO rounds and at commit
-8c861f6 in 18 minutes beside the release run of 1.3. A kept build folder takes a few
-minutes, since each stage is stamped by the content of its inputs.
+already has `build/`, and checks for every tool that `make ci` uses. With an
+empty HOME it passed at commit 93b19c0 in 15 min 39 s, and at commit 90a8339
+in 16 min 6 s beside run r18's detailed route. A kept build folder takes a
+few minutes, since each stage is stamped by the content of its inputs.
 
 `make signoff` rebuilds every stage from synthesis to the GDS, runs the
 whole sign-off command, and then the own checks on the RTL, the final
 database and netlist, and the power breakdown of the sign-off run. It took 3 h 23 min on
 seven threads in run r9, 3 h 27 min to the GDS in run r11, whose ECO
 route needed three attempts in its func round, and 2 h 59 min to the GDS in
-run r13, of which the ECO took 1 h 41 min. A detailed route of this block holds up to 27 GB,
+run r13, of which the ECO took 1 h 41 min. In run r18 it took 2 h 44 min
+to the GDS on ten threads, then 1 h 4 min for the sign-off command and the
+own checks. A detailed route of this block holds up to 27 GB,
 so two runs can share a 48 GB machine only while at most one of them
 routes (run r8). The stages and
 their databases in `build/flow` are:
@@ -395,7 +422,11 @@ precursor tap unbounded as in release 1.2, which must miss the stamp
 tolerance, and once with the aligned block, which must keep it. `make
 power_breakdown POWER_RUN=build/signoff/full` splits a sign-off run's
 power by macro and pin class, standard-cell group and unit
-(`scripts/power_breakdown`).
+(`scripts/power_breakdown`), `make macro_ir` gives the worst static IR drop
+at each macro's supply pins from the same run, and `make macro_pins` the
+clock arrival and worst input slack at each macro (setup at SS, hold at FF,
+one corner a session). `python3 model/lock_settling.py` gives the receiver
+model's stamp error against the symbols since `LOCKED` at both rates.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in
@@ -417,5 +448,6 @@ outside the checkout.
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
 | `scripts/` | own checks, the hand-off manifest and check, the size table and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | ECO 1 of release 1.3 (scripts and patch), kept as it ran at commit 8c861f6 and used by no target |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table and run records |
