@@ -223,6 +223,29 @@ rounds routed at the first attempt.
 The sign-off command took 23 min 33 s and the own checks with their bad
 inputs 40 min 7 s, beside a three-thread report run on the same database.
 
+Release run and hand-off
+------------------------
+
+At the release commit 5e09764, on r18's build:
+
+.. code-block:: text
+
+   signoff run signoff/edenton_trg.toml --release -j 10
+   SIGNOFF PASS edenton_trg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed 18 of 18 against the figures that r18 wrote to
+``runs/signoff.csv``, and the mutants check drew and scored as in r18. The
+run took 22 min beside ``make handoff RUN=r18``, which passed (14 files,
+``runs/r18_handoff_MANIFEST``) in about 10 min. A first hand-off at commit
+3c6e31d wrote the same files but for the integration notes and the SS
+``func`` view, whose timing groups of ``acq_rst_n`` came in another order
+(``scripts/handoff/lib_compare.py``: 2,577 tables, none moved by 0.05 ps),
+as between runs r13 and r15. The abstract LEF has release 1.3's size
+(106,139 bytes) and another SHA-256. Its pins, bit order and supply pins
+were compared with 1.3's tables on r18's databases and are the same, but
+release 1.3's LEF file is no longer on the build machine to compare line by
+line.
+
 Not checked: the DRC deck ran on 88 of the die's 437 windows (the check's
 sampling). The bench took 51 s of Verilator time in all on the loaded
 machine, over the plan's 40 s, and sign-off notes it.

@@ -25,7 +25,7 @@ the 14 spare-cell clusters.
 
 ## Release
 
-Release 1.4 adds access clock gates at 14 of the
+Release 1.4 is commit 5e09764. It adds access clock gates at 14 of the
 16 SRAM macros (18 gates, specification, SRAM access gates and Power), ends
 a record with status 1 whenever a word that it still has to send is lost
 (specification, Records), and carries ECO 1's fix of release 1.3 in the
@@ -33,9 +33,12 @@ sources. Run r18 (`make gds NUM_CORES=10` in a clean clone of commit
 12cfe86 with an empty build folder, 2 h 44 min 35 s to the GDS, then `make
 signoff RECORD=1 NUM_CORES=10 SIGNOFF_CORES=10` in the same clone at commit
 598c520) gave `SIGNOFF PASS edenton_trg: 28 passed`, and every own check
-passed. **The block is signed off** at the targets below. The release run
-(`signoff run signoff/edenton_trg.toml --release`) and `make handoff
-RUN=r18` on r18's build have not yet been run at a release commit. The figures come from run r18, whose flow stages were built from
+passed. At the release commit, `signoff run signoff/edenton_trg.toml
+--release -j 10` on r18's build gave `SIGNOFF PASS edenton_trg: 29 passed`
+(not applicable: frozen, antenna, rebuilt, levels, faults), with the lock
+check passing and the record check at 18 of 18 against r18's figures, and
+`make handoff RUN=r18` wrote the views (`runs/r18_handoff_MANIFEST`).
+**The block is signed off** at the targets below. The figures come from run r18, whose flow stages were built from
 commit 12cfe86; the later commits up to the release change only the
 testbench, the model's cases, the documents and the run records, which no
 flow stage reads (`runs/r18_release_1_4.rst`).
@@ -334,6 +337,11 @@ run r18. It holds the GDS, the abstract LEF, the scan-inserted netlist and
 its SPEF, a Liberty timing view and a stand-alone SDC for each mode
 (`func`, `shift`) at SS and FF, the skew schedule, the integration notes and
 a `MANIFEST` with each file's size, SHA-256, run and commit.
+`runs/r18_handoff_MANIFEST` is the manifest of the release hand-off,
+written from run r18's build at the release commit 5e09764 (GDS 102,363,146
+bytes, netlist 9,623,150). The abstract LEF has release 1.3's size, 106,139
+bytes, and a new SHA-256; its pins were checked equal to 1.3's on the
+database, and 1.3's file is no longer on the build machine to compare.
 `doc/integration.rst` (Changes from release 1.3) says which views changed
 and how the port timing moved. The manifests of earlier releases are
 `runs/r16_handoff_MANIFEST` (1.3), `runs/r13_handoff_MANIFEST` and
