@@ -478,7 +478,7 @@ kit's macro and clock gate views, and the sign-off command's documentation.
        the macro offsets again at SS and FF.
      - The tree stage's log of each gate's place, the clock check's offsets
        with their paths, and FF hold at every macro pin against release 1.3
-       (run record r17)
+       (run records r17 and r18)
    * - PR2
      - In shift mode ``scan_mode`` is 1, so a gate whose enable is
        ``enable & ~test_mode`` and whose test enable is tied low passes no
@@ -488,7 +488,7 @@ kit's macro and clock gate views, and the sign-off command's documentation.
      - Each access gate's test enable is ``scan_mode``, as at the root. The
        macro enables stay held off in shift, so shifting neither reads nor
        writes a macro.
-     - Sign-off timing and the constrained check in shift mode (run r17),
+     - Sign-off timing and the constrained check in shift mode (runs r17 and r18),
        and the wrappers' shift assertions in every bench run
    * - PR3
      - The plan put 39 mW of macro power in pin toggles. The read data pins
@@ -502,7 +502,7 @@ kit's macro and clock gate views, and the sign-off command's documentation.
        target of at most 90 mW is derived from it (specification, Power).
        Operand isolation is not taken.
      - Run record b1 (breakdown on release 1.3's database) and sign-off
-       power on the workload against the goal (run r17)
+       power on the workload against the goal (runs r17 and r18)
    * - PR4
      - The coefficient table's enable is constant while the channel runs,
        so the reason to leave it ungated is not the NCO address but the
@@ -528,4 +528,4 @@ kit's macro and clock gate views, and the sign-off command's documentation.
      - The specification's Clocking section states them as access gates
        below the scheduled branches and gives their enable paths' margin.
      - Specification, SRAM access gates; gating checks in sign-off timing
-       (run r17)
+       (runs r17 and r18)

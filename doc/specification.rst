@@ -238,10 +238,9 @@ sits at one edge of its block:
      - ``--bias 3 --written -299 --block-origin 22``
 
 Each line is ``python3 model/long_run.py --pre-adapt`` with the options
-shown, on 2,000,000 symbols at seeds 7 and 8. The model with the bound is
-part of ECO 1's patch, so these commands run in the patched copy that
-``make eco1_source`` writes to ``build/eco1/src``, and ``make model_long_run``
-runs the released and the patched model against each other. The block of 128 fails the
+shown, on 2,000,000 symbols at seeds 7 and 8, and ``make model_long_run``
+runs the model with the precursor tap unbounded (``--pre-limit none``) and
+with the block against each other. The block of 128 fails the
 stamp tolerance of 128 units (Time base and stamps), so we take 64. It
 leaves 25 units of margin at the worst edge, with no decision error or slip.
 
