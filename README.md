@@ -368,8 +368,9 @@ others run at a lower priority. ORFS is always called with one job, because
 under a parallel make it would run the synthesis twice. `.ci/run` makes a
 fresh build folder under `TMPDIR` for every run, refuses a checkout that
 already has `build/`, and checks for every tool that `make ci` uses. With an
-empty HOME it passed at commit 93b19c0 in 15 min 39 s, and at commit 90a8339
-in 16 min 6 s beside run r18's detailed route. A kept build folder takes a
+empty HOME it passed at commit 93b19c0 in 15 min 39 s, at commit 90a8339
+in 16 min 6 s beside run r18's detailed route, and at commit 2dd9dbd, after
+the release, in 14 min 42 s. A kept build folder takes a
 few minutes, since each stage is stamped by the content of its inputs.
 
 `make signoff` rebuilds every stage from synthesis to the GDS, runs the
